@@ -1,0 +1,154 @@
+Chimango-PTR design review
+==========================
+
+The plan of the block was reviewed twice, each time by reviewers who had no part in it and
+who worked concrete cases through it. Every fault that they showed is listed
+here with its failing case, its severity, the fix now in the Chimango-PTR specification, and
+the testbench run or sign-off run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reset at the minimum length with ``in_valid`` low and ``cr_freeze`` high. The clock
+       gates of the configuration, gradient, angle and history registers never open, so
+       those registers keep their power-up values and stay unknown in four-state simulation.
+     - serious
+     - Every clock-gate enable includes the local reset from the same registered branch as
+       the registers behind it.
+     - ``+test=reset`` from random start states, and the four-state simulation that no
+       control output is unknown after reset
+   * - R2
+     - Decimation 2 and history requests in consecutive cycles ask 1.5 accesses a cycle of
+       one single-port memory, so responses fall behind and miss their output slots.
+     - serious
+     - Reads have priority and a fixed latency, a log write that meets a read waits one
+       cycle in a holding register, decimation is at least 2, and requests less than two
+       cycles apart are refused with a status word.
+     - ``+test=history``
+   * - R3
+     - Subcarrier 0 leads subcarrier 7 by 130 cycles. Buffer 0 overflows before buffer 7
+       starts, and every later read pairs word n+2 with word n with only a sticky bit to
+       show it.
+     - serious
+     - Alignment by count from a resynchronization point, start at a threshold, 127 usable
+       words, overflow sets an alignment-lost flag that only a resynchronization clears,
+       enables change only there, and the skew limit of 125 - T words is stated.
+     - ``+test=deskew`` at the limit, one word beyond it, and after resynchronization
+   * - R4
+     - With θ limited to 0 to π/2, a channel rotated 10° with its axis beyond the φ
+       meridian pushes θ into the clamp at 0, where the φ gradient vanishes. The loop stays
+       at the identity with -15 dB crosstalk.
+     - serious
+     - θ is signed over -π/2 to π/2 and resets to 0.
+     - ``+test=converge`` (±10° channel from reset) and the reference model's convergence
+       test
+   * - R5
+     - The gradient needs two product levels after the Stokes sums. In one stage they take
+       about 1,100 ps in SLVT against about 760 ps available at SS.
+     - serious
+     - 12 loop stages with one cycle in reserve, and c·b_r and c·b_i formed in the trig
+       unit and carried on the delay line.
+     - ``+test=loop`` (measures the loop latency and asserts at most 13), and placed timing
+       of the tile at SS
+   * - R6
+     - 150 to 250 mW gives 3.6 to 6.6 W/mm² over the tiles. Feeds 50 um apart give 2.9 to
+       5.4% drop over a tile against the top's 2%, and M6 straps fed only at 40 um M7
+       crossings add 1.5% that neither level sees.
+     - serious
+     - Supply feed points on M9 at 25 um or less, M7 straps over the tiles at 20 um or less,
+       and the tile's drop analysed with feeds at those crossings.
+     - Sign-off IR-drop check at each level with those sources
+   * - R7
+     - Freeze gated the Stokes and gradient registers while the trig delay line ran on, so
+       the first updates after a release paired stale Stokes values with other trig values,
+       and error and lock stopped during a freeze.
+     - minor
+     - Freeze stops only the gradient output register and the angle update.
+     - ``+test=freeze``
+   * - R8
+     - A step-size write reached every tile about 4 cycles after its word, while the samples
+       then in the tiles had entered 13 to 111 cycles earlier depending on buffer levels, so
+       the model could not place the change.
+     - minor
+     - Tile writes are tagged with the buffer's write pointer and reach the tile with the
+       first sample that entered after the word.
+     - ``+test=config`` under unequal buffer levels
+   * - R9
+     - A register at the tile's ``scan_en`` pin would carry chain data into the SE pins in
+       shift, and with ``scan_en`` held at 1 in the flow no edge passes the clock gates, so
+       shift hold goes unrepaired.
+     - minor
+     - ``clk``, ``scan_en`` and the chain ends are exempt from the pin-register rule.
+       ``scan_en`` is a buffered tree timed in shift, left free in the flow and held by case
+       analysis in sign-off.
+     - Shift-mode hold at FF in sign-off, and the scan shift simulation through every chain
+   * - R10
+     - The time left inside the top for ``in_*`` and ``out_*`` was given as 516 and 426 ps,
+       which ignores the 30 ps setup uncertainty.
+     - minor
+     - Corrected to 486, 396 and 299 ps, and the tile's budgets are derived from them.
+     - The budget tables of the Chimango-PTR specification, section Port budgets
+   * - R11
+     - 4,000 scan flops alone take 1,458 um², and hold buffers at the typical-only macro
+       pins and band repeaters add about 6,000 cells, so the top's size was understated.
+     - minor
+     - The top is stated as 12,000 cells synthesized, about 18,000 placed and about
+       2,100 um², with rows beside the macro pin edges kept for hold buffers.
+     - The placed cell count and area in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Independent QPSK on X and Y. The angle update subtracted the gradient and so ascended
+       E[S1²], driving the output towards an equal mix of the two signals.
+     - serious
+     - The update adds the gradient, which descends E[S1²].
+     - ``+test=converge`` and the reference model's convergence test
+   * - 2
+     - A resynchronization in running traffic took the first valid slot after it as word 0
+       of every subcarrier, so subcarriers whose blocks stood at different points stayed
+       skewed.
+     - serious
+     - A MARKER word type. Each subcarrier aligns at its own marker, and its next valid slot
+       is its word 0.
+     - ``+test=deskew``
+   * - 3
+     - Input gaps drain the buffers, and the underflow set the alignment-lost flag although
+       no word was lost.
+     - serious
+     - An empty buffer pauses the read. Only an overflow loses alignment.
+     - ``+test=deskew``
+   * - 4
+     - A channel that rotates through θ = ±π/2 drives θ into the clamp. The loop sticks
+       there and relocks with X and Y swapped.
+     - serious
+     - A reflection at the clamp: φ turns by π, the negation bit toggles and negates the
+       coefficients, and the θ steps of samples rotated before it are negated.
+     - ``+test=converge`` (rotation through the clamp)
+   * - 5
+     - Several configuration writes with one tag. Only one could be issued as the read
+       passed the tag, so the others were applied late or lost.
+     - serious
+     - The read pauses at a tag until all its writes are issued. The queue holds 8 writes,
+       and a write that finds it full is refused and answered by a status word.
+     - ``+test=config`` (same-tag bursts, queue full and refusal)

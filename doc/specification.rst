@@ -1,0 +1,616 @@
+Chimango-PTR specification
+==========================
+
+Chimango-PTR is the polarization-rotation tracker of one 200G-class coherent DSP block. It
+takes eight digital subcarriers after chromatic-dispersion compensation, rotates the
+dual-polarization samples of each back onto the X and Y axes, and hands them to carrier
+recovery. Each subcarrier has a tracker tile with its own closed angle loop. The top buffers
+the input, aligns the subcarriers, decodes in-band configuration, logs angle history and
+merges the output. The block runs on one clock at 1.0625 GHz (941 ps) in ASAP7 and carries
+16 symbols a cycle, 2.125 GBd per subcarrier, without stalls. The chip holds two blocks.
+
+The ports, word formats, registers and every cycle relation seen at the ports are specified
+in the Chimango-PTR interface.
+
+Levels and names
+----------------
+
+=====================================  ==============================================================
+Item                                   Name
+=====================================  ==============================================================
+top level, module and sign-off name    ``ptr_top``
+tile level, hardened 8 times           ``ptr_tile``, instances ``u_tile_0`` to ``u_tile_7``
+clock, both levels                     ``clk``
+reset, both levels                     ``rst_n``, active low, synchronous
+modes                                  ``func`` (``clk`` at 941 ps), ``shift`` (``clk`` at 5 ns, ``scan_en`` at 1)
+sizing parameter                       ``GRAD_LANES`` of ``ptr_tile``, 1 or 2, never overridden by the top
+=====================================  ==============================================================
+
+Tile k serves subcarrier k.
+
+Tile
+----
+
+Data path
+~~~~~~~~~
+
+A tile takes one 64-bit slot a cycle, two symbols (lanes 0 and 1) of X and Y in 8-bit I and
+Q. Each lane has a butterfly that applies the unitary matrix
+
+.. math::
+
+   U(\theta, \varphi) = \left( \begin{matrix} \cos\theta & -\sin\theta\, e^{-j\varphi} \\
+                                        \sin\theta\, e^{j\varphi} & \cos\theta \end{matrix} \right)
+
+to (X, Y), with the coefficients a = cos θ, b_r = sin θ cos φ and b_i = sin θ sin φ. The
+rotation angle θ is signed over -π/2 to π/2, resets to 0 and is held at both ends by a
+reflection. The phase angle φ covers a full turn and wraps. The trig unit regenerates the
+coefficients every cycle from the angle registers.
+
+The Stokes unit forms S1, S2 and S3 of the rotated output of one lane, or of each lane when
+``GRAD_LANES`` is 2. The gradient unit weighs S2 and S3 with the trig values that rotated the
+same sample, multiplies by S1 and sums over the gradient lanes. The angle update adds the
+gradient, shifted right by a configured power of two, in every cycle in which the subcarrier
+has a sample, adaptation is enabled and freeze is low. The trig values travel from the trig
+unit to the gradient unit on a delay line clocked with the samples.
+
+The sample path runs from the tile's ``in_data`` pin register to its ``out_data`` register in
+4 cycles. The trig stages run every cycle. The sample, Stokes, gradient and delay-line
+registers are clock gated on valid, and the valid bits move every cycle.
+
+Angle loop
+~~~~~~~~~~
+
+The loop must close within 13 cycles from an angle update to the first update that sees it.
+It has 12 stages, one product level a stage at most, and keeps one cycle in reserve. The
+table gives the edge at which each stage captures, for a sample captured in the ``in_data``
+pin register at edge t and, for the trig stages, for the angle state after edge y.
+
+======  =======  ==============================================================================
+Stage   Edge     Work
+======  =======  ==============================================================================
+1       (y+1)    quadrant fold and table reads for θ and φ, from the angle state after edge y
+2       (y+2)    interpolation, rounding and sign of cos θ, sin θ, cos φ, sin φ
+3       (y+3)    coefficient products b_r, b_i
+4       (y+4)    a copy of (a, b_r, b_i) beside each lane's multipliers, c·b_r and c·b_i
+pin     t        ``in_data``, ``in_valid`` pin registers
+sample  t+1      sample register beside the butterflies
+5       t+2      butterfly products, with the stage-4 coefficients after edge t+1
+6       t+3      butterfly sums, rounded
+out     t+4      ``out_data``, ``out_valid`` registers
+7       t+4      Stokes products
+8       t+5      Stokes sums S1, S2, S3
+9       t+6      trig-weighted sums, S1 rounding, error filter
+10      t+7      products with S1
+11      t+8      gradient sum over lanes, rounding and step shift
+12      t+9      angle update with reflection and wrap
+======  =======  ==============================================================================
+
+The stage-4 coefficients after edge t+1 come from the angle state after edge t-3. An angle
+state written at edge a therefore rotates the samples captured from edge a+3 on, and the
+first update that sees it is at edge a+12. The loop latency is 12 cycles against the bound of
+13, and the testbench measures it (``+test=loop``).
+
+Number formats and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rounding is rnd_sat(x, s, w): x divided by 2^s, rounded to nearest with ties away from
+zero, then saturated to w-bit two's complement. With s = 0 it only saturates. The hardware
+forms it as (x + 2^(s-1) - [x < 0]) >>> s, which equals the model's rounding of the
+magnitude. All arithmetic is bit-exact to the reference model.
+
+=====================================  =========================================================
+Quantity                               Format
+=====================================  =========================================================
+sample I, Q                            8-bit signed
+angle code                             12 bits, one code is 2π/4096
+``theta_acc``                          20-bit signed, 2^-8 code, -262144 to +262144 (±π/2)
+``phi_acc``                            20-bit unsigned, 2^-8 code, wraps modulo 2^20
+a, sin θ, b_r, b_i, cos φ, sin φ       10-bit signed, 2^9 is 1.0
+c·b_r, c·b_i                           10-bit signed, 2^9 is 1.0
+rotated sample                         8-bit signed
+S1                                     17-bit signed
+S2, S3                                 18-bit signed
+T_θ, T_φ, S1r                          12-bit signed
+P_θ, P_φ                               24-bit signed
+step                                   20-bit signed, 2^-8 code
+error filter ``err_acc``               12-bit unsigned, error magnitude in bits 11:4
+=====================================  =========================================================
+
+The θ code is ``theta_acc >>> 8`` (-1024 to 1024) and the φ code is ``phi_acc[19:8]``.
+
+Trig unit
+~~~~~~~~~
+
+The table holds V[i] = round(4096 sin(iπ/128)) and D[i] = V[i+1] - V[i] for i = 0 to 63,
+with V[64] = 4096, as a 12-bit value and a 7-bit slope. ``model/gen_tables.py`` generates it
+as the constant module ``ptr_trig_table``. For u = 0 to 1024, with i = min(u >> 4, 63) and
+f = u - 16i,
+
+   S(u) = rnd_sat(16·V[i] + D[i]·f, 7, 10),
+
+which is never negative and saturates at 511. An angle code A (θ taken modulo 4096) splits
+into the quadrant q = A[11:10] and r = A[9:0]:
+
+===  ============  ============
+q    sin           cos
+===  ============  ============
+0    +S(r)         +S(1024-r)
+1    +S(1024-r)    -S(r)
+2    -S(r)         -S(1024-r)
+3    -S(1024-r)    +S(r)
+===  ============  ============
+
+Stage 1 folds the quadrant and reads V, D and f for both angles. Stage 2 gives a = cos θ, s =
+sin θ, cos φ and sin φ. Stage 3 forms b_r = rnd_sat(s·cos φ, 9, 10) and b_i = rnd_sat(s·sin φ,
+9, 10). Stage 4 forms c·b_r = rnd_sat(a·b_r, 9, 10) and c·b_i = rnd_sat(a·b_i, 9, 10) for the φ
+gradient, and places a copy of (a, b_r, b_i) beside each lane's multipliers, negated as (-a,
+-b_r, -b_i) when the negation bit (``neg``) is set. The negation bit travels down stages 1 to 4
+with the angles that it was read with, and from there with the sample as its tag. The delay
+line from stage 4 to stage 9 carries cos φ, sin φ, c·b_r, c·b_i and the tag, all without the
+negation.
+
+Butterfly
+~~~~~~~~~
+
+With rs(v) = rnd_sat(v, 9, 8), each lane computes
+
+=====  ==============================================
+X'I    rs(a·XI - b_r·YI - b_i·YQ)
+X'Q    rs(a·XQ - b_r·YQ + b_i·YI)
+Y'I    rs(b_r·XI - b_i·XQ + a·YI)
+Y'Q    rs(b_r·XQ + b_i·XI + a·YQ)
+=====  ==============================================
+
+which is U applied to (X, Y), negated when the negation bit is set. Stage 5 registers the 12
+products of 10 by 8 bits and stage 6 the four rounded sums.
+
+Stokes
+~~~~~~
+
+From the rotated lane (x_i, x_q, y_i, y_q), stage 7 registers the eight products and stage 8
+the sums:
+
+=====  ==============================================
+S1     x_i² + x_q² - y_i² - y_q²
+S2     2(x_i·y_i + x_q·y_q)
+S3     2(x_i·y_q - x_q·y_i)
+=====  ==============================================
+
+Gradient lane l takes lane l of the slot. With ``GRAD_LANES`` = 1 only lane 0 is used.
+
+Gradient
+~~~~~~~~
+
+Per gradient lane, stage 9 forms T_θ = rnd_sat(S2·cos φ + S3·sin φ, 14, 12),
+T_φ = rnd_sat(S3·c·b_r - S2·c·b_i, 14, 12) and S1r = rnd_sat(S1, 5, 12). Stage 10 forms
+P_θ = S1r·T_θ and P_φ = S1r·T_φ. Stage 11 sums them over the gradient lanes into G_θ and
+G_φ and forms step_θ = rnd_sat(G_θ, k_t, 20) and step_φ = rnd_sat(G_φ, k_p, 20). The sample's
+tag goes along. The stage-11 valid bit is the stage-10 valid bit with freeze low and
+adaptation enabled, and the stage-11 data registers capture only when it is set.
+
+The loop adds the gradient, which descends E[S1²]. From dX'/dθ = -e^(-jφ)Y' and
+dY'/dθ = e^(jφ)X', and with conj(X')·Y' = (S2 + jS3)/2,
+
+   ∂S1/∂θ = -2(S2 cos φ + S3 sin φ),   ∂S1/∂φ = -2 sin θ cos θ (S3 cos φ - S2 sin φ),
+
+so G_θ and G_φ are positive multiples of -∂(S1²)/∂θ and -∂(S1²)/∂φ. With independent signals
+of equal power on X and Y, a correct rotation leaves the output near S1 = 0 and E[S1²] at its
+minimum. U is unitary, so S0 is invariant, and every sample has S1² + S2² + S3² = S0². Hence
+E[S2² + S3²] = E[S0²] - E[S1²]. An update that subtracted the gradient would ascend E[S1²],
+towards an equal mix of the two signals.
+
+Angle update
+~~~~~~~~~~~~
+
+At edge x, when the stage-11 valid bit after edge x-1 is set and no THETA or PHI write
+arrives at x, the update takes s_θ = step_θ if the tag equals the negation bit and -step_θ
+otherwise, and u = ``theta_acc`` + s_θ. If u lies within ±262144, ``theta_acc`` becomes u and
+``phi_acc`` becomes ``phi_acc`` + step_φ modulo 2^20. Otherwise ``theta_acc`` keeps its value,
+``phi_acc`` becomes ``phi_acc`` + step_φ + 2^19 modulo 2^20, and the negation bit toggles.
+
+This is a reflection at θ = ±π/2. Since U(θ, φ) = -U(±π - θ, φ + π) and the overall sign
+changes no Stokes parameter, a step that would carry θ past the end is taken by turning φ by π
+and negating the coefficients, while θ stays at the end. The reflection reverses the
+direction of θ, so the θ steps of samples that were rotated before it, whose tag still holds
+the old negation bit, are negated. A plain clamp would let the loop stick at the end and relock
+with X and Y swapped. Reset sets both angles and the negation bit to 0. A THETA or PHI write
+replaces the update of its edge, as the Chimango-PTR interface, section Registers, states.
+
+Freeze
+~~~~~~
+
+Freeze stops only the stage-11 data registers and the angle update. The Stokes, error, lock
+and history registers keep running, so the error and lock follow the channel while the angles
+hold, and every gradient after a release pairs Stokes values with the trig values that rotated
+them. The top registers ``cr_freeze`` at the east edge and again in the band, so freeze
+sampled high at edge e reaches the tile's pin register at edge e+2 and the first held update
+is at edge e+4. The freeze latency is 4 cycles from the ``cr_freeze`` sample.
+
+Error and lock
+~~~~~~~~~~~~~~
+
+The error is taken from S1 of lane 0, also during a freeze. At stage 9, for a valid lane-0
+sample, e = min(255, abs(S1) >> 7) and ``err_acc`` becomes ``err_acc`` - (``err_acc`` >> 4) +
+e. Reset sets ``err_acc`` to 4080 (error magnitude 255). The error magnitude is
+``err_acc[11:4]``. At every edge the lock state is set to 1 if the error magnitude is at most
+the lock threshold and to 0 otherwise, and the ``lock`` port shows it one edge later. The
+history register shows {error magnitude, φ code, θ code} at every edge.
+
+Top
+---
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``ptr_feeder``
+     - input registers at the west edge, word decode, buffer writes, markers
+   * - ``ptr_deskew_fifo`` (8)
+     - one buffer of 128 words per subcarrier on a 128 x 64 1R1W SRAM, with its write pointer
+       and overflow flag
+   * - ``ptr_cfg_decoder``
+     - top registers, pending configuration queue, issue to each tile's ``cfg_*`` bus
+   * - ``ptr_history`` (2)
+     - decimated logging of tiles 0 to 3 and 4 to 7 into a 256 x 128 single-port SRAM, and
+       history reads
+   * - ``ptr_output_merge``
+     - rotated slots and response words onto the output, output registers at the east edge
+   * - ``ptr_freeze_lock``
+     - ``cr_freeze`` capture and ``cr_lock`` output registers at the east edge, band stages
+   * - ``ptr_reset_pipe``
+     - ``rst_n`` capture at the south edge and the registered reset tree
+
+A word is captured at the west edge, and its slots are written to the buffers at the next
+edge. The lockstep read reads every enabled buffer at one address. Its data are registered
+beside the macros at x+1 and in the band beside each tile at x+2, and reach the tile's pins at
+x+3. Each tile's output is registered in the band at x+8 and at the east edge at x+9. The
+queue's issue path to the tiles' ``cfg_*`` pins has the same three stages, so a write issued
+with a read reaches the tile with that read's slot.
+
+Buffers and alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+The buffers absorb the channelizer's block framing and the skew between subcarriers.
+Alignment is by count from a resynchronization point, which is the end of a reset or a
+resynchronization command. Each enabled subcarrier becomes aligned at its own MARKER, and its
+next valid slot is its word 0. The lockstep read starts when every enabled buffer holds the
+start threshold T and then reads every enabled subcarrier at one address, so word n of every
+subcarrier leaves in the same output word. A buffer holds at most 127 words, because the macro
+leaves a write and a read of one address at one edge undefined.
+
+An empty buffer pauses the read for all subcarriers, which is no error, so an input gap that
+every subcarrier sees costs only an output gap. A full buffer drops the word and sets its
+``overflow`` bit and ``align_lost``, which only a resynchronization or reset clears. Enables
+change only at a resynchronization. The exact rules are in the Chimango-PTR interface,
+section Buffers and the lockstep read.
+
+Skew limit
+~~~~~~~~~~
+
+Consider continuous traffic, a SAMPLE word with every enabled slot valid at every input edge
+apart from in-band words, and let the leading subcarrier have D more words written than the
+slowest at every edge. Let the slowest buffer reach T words after edge n.
+
+* ``all_ready`` is seen at edge n+1 and the first read is at edge n+2, by which time the slowest
+  buffer has received two more words. From then on every edge brings one write and one read,
+  so the slowest buffer stays at T+1 words.
+* The read removes the same words from every buffer, so the leading buffer holds T+1+D.
+* A write is made only when the level before its edge is at most 126, and in steady flow the
+  level before and after each edge is the same. No word is lost while T+1+D ≤ 126.
+
+The skew limit is therefore D ≤ 125 - T words, which is 61 words (61 cycles of continuous
+traffic, 57 ns) at the reset threshold of 64. At D = 126 - T, the leading buffer reaches 127
+words at the edge before the first read, and its word 127 is dropped at the first read. Its
+``overflow`` bit and ``align_lost`` are set, its level stays at 126, and from that word on it
+is read one word ahead of the others. A threshold of 126 or 127 overflows at the start even
+without skew, so T must be at most 125.
+
+In-band words never raise the slowest level above T+1. A REQUEST or refused CONFIG word
+leaves one input cycle without samples, and its response pauses the read once. An accepted
+CONFIG word lowers every level by one. A tag pause only follows entries whose words have
+already lowered the levels. In general a slot is dropped exactly when its buffer's lead in
+words over the emptiest enabled buffer, plus that buffer's level, exceeds 126 at the write. A
+gap that only the slowest subcarrier sees adds to its lag. In steady flow the slowest
+subcarrier's words leave T+11 cycles after they are sampled, 75 cycles at the reset threshold.
+
+Pending configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write to a tile must reach it together with the first sample of its subcarrier
+that entered after the write, whatever the buffer levels. The decoder therefore tags the write
+with that buffer's write pointer, holds it in a queue of 8 entries in arrival order, and issues
+it when the read pointer reaches the tag. The read pauses while more than one entry is
+eligible, so a burst of writes with one tag reaches the tile no later than the tagged sample. A
+write that finds the queue full is refused and answered by a status word. A resynchronization
+sets every tag to 0, so pending writes reach their tiles no later than the first sample of the
+new streams.
+
+Responses and history
+~~~~~~~~~~~~~~~~~~~~~
+
+Each REQUEST word gets one response with a fixed latency of 12 cycles. The read pauses once
+for it, and since the request word left one input cycle without samples, the buffer levels are
+unchanged over the pair. REQUEST words must be at least two cycles apart, and one that comes
+sooner is answered by a status word marked refused.
+
+Each history unit logs its four tiles' 32-bit history words into one 128-bit row at every
+decimation strobe, with D at least 2, and 256 rows cover 256·D cycles (4,096 cycles, 3.9 us, at
+the reset value of 16). On the single-port memory a read has priority so that its latency is
+fixed, and a log write that meets it waits one cycle in a holding register. Requests two cycles
+apart and D of at least 2 ensure that the held write always completes at the next edge.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, at 941 ps at SS (0.63 V, 100 C) with OCV, and hold is also met at
+FF. Scan shift runs at 200 MHz (5 ns) on the same tree. Both clock pins of each 1R1W macro are
+on ``clk``, so there is no clock crossing, and every flip-flop captures on the rising edge. The
+clock enters at the middle of the south edge, runs north through the middle column channel to
+a trunk along the middle channel, and feeds the tiles' clock pins and the bands from there.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+
+There is one reset domain, so a reset always covers the whole block. ``rst_n`` is captured at
+the south edge and distributed by a registered tree of four stages (capture, trunk, branch and
+local at the top, and capture, trunk, tile pin and tile local for the tiles). The trunk stage
+has a copy beside each tile's south edge, which keeps the tile's ``rst_n`` path within the
+tile's budget. The minimum reset is 2 edges, because the tiles' pin registers are not reset and
+one edge would let a valid bit held in them through. Words sampled up to e_r+2 are ignored,
+where e_r is the first edge with ``rst_n`` high, and the first accepted word is at e_r+3.
+
+A reset sets every control register to its reset value: the alignment state as in a
+resynchronization with every subcarrier enabled, the top and tile registers, an empty queue,
+the history counter and pointer, angles and negation bit at 0, the error filter full and lock
+at 0. It does not clear the buffer or history memories. The Chimango-PTR interface, section
+Reset, gives the exact timing.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flop. The block has 36 chains, each on its own ``scan_in`` and
+``scan_out`` pair at the top: four in each tile (about 400 flops each at ``GRAD_LANES`` = 1)
+and four for the top's own logic (about 1,000 flops each). No chain is longer than about 1,000
+flops, which is 5 us of shift at 200 MHz. ``clk``, ``scan_en`` and the chain ends are exempt
+from the tile's pin-register rule. ``scan_en`` reaches every SE pin and every clock gate's test
+enable through a buffer tree and is timed in shift mode. The flow leaves ``scan_en`` free, so
+that shift paths get hold repair, and the sign-off modes hold it by case analysis. A scan shift
+simulation flushes every chain.
+
+Clock gates (``ptr_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) stop the
+sample pipeline when a slot is not valid, the gradient output and angle registers when frozen
+or not valid, the history registers between strobes, and the configuration registers between
+writes. Every gate enable includes the local reset from the same registered branch as the
+registers behind it, so that a reset reaches every register whatever the traffic, freeze or
+configuration.
+
+Floorplan
+---------
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The tile is a square of 65 to 70 um at 60% starting utilization, because 2,550 to 2,800 um² of
+cells near 26,000 cells need 4,250 to 4,670 um² of core. Samples enter on the west and leave on
+the east, so the two butterflies form a west-to-east band through the middle. The trig unit and
+the angle update sit north of them, next to the configuration and freeze pins, and the Stokes
+and gradient units sit between the butterfly outputs and the angle update, so the loop forms a
+short ring. The clock, reset and scan pins are at the middle of the south edge.
+
+======  ==============================================================  =====
+Edge    Pins                                                            Count
+======  ==============================================================  =====
+west    ``in_data``, ``in_valid``                                       65
+east    ``out_data``, ``out_valid``                                     65
+north   ``cfg_we``, ``cfg_addr``, ``cfg_data``, ``freeze``, ``lock``,   71
+        ``hist_data``
+south   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      11
+======  ==============================================================  =====
+
+Pins on the west and east edges are on M4 and those on the north and south edges on M5.
+Signals use M1 to M6. The tile's grid has M1 rails and straps on M5 and M6, with its supply
+pins on M6 for the top to reach.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a 2:1 rectangle of about 380 x 190 um. The tiles form two rows of four, west to
+east, with channels of 12 um or less. The north row is placed R0 and the south row MX, so every
+tile's north edge faces an outer band and every south edge faces the middle channel. The
+outline below assumes 65 um tiles, and tiles of 70 um would make it about 400 x 200 um.
+
+================================================  ======  ======
+Item                                              Width   Height
+================================================  ======  ======
+west region (input registers, 8 buffer macros)    50
+four tiles and three 12 um channels               296
+east region (output registers, history macros)    34
+two outer bands                                           50
+two tiles and the middle channel (10 um)                  140
+total                                             380     190
+================================================  ======  ======
+
+Each outer band is about 25 um wide and carries its row's input and output slots and its
+``cfg_*``, ``freeze``, ``lock`` and ``hist_data`` wiring, with one register stage for each
+slot beside its tile. At any cross-section a band carries about 400 wires (west of the first
+tile, 260 slot wires and 148 configuration wires). M4 and M6 give about 36 horizontal tracks a
+micron, so at 60% use the wires need about 19 um, and the band registers take the rest.
+
+The west region holds the input registers along the edge, the decoder and queue, and the eight
+1R1W macros (8.36 x 33.6 um) in two columns of four, placed MY so that their pins face east
+towards the read registers. The east region holds the output, ``cr_freeze`` and ``cr_lock``
+registers along the east edge and the two history macros (16.72 x 84.0 um), one at the east end
+of each band, the north one R0 and the south one MX, with their pins facing west towards the
+band wiring. Rows beside every macro's pin edge are kept for hold buffers. The macros obstruct
+M1 to M4, so the top routes over them on M5 to M7.
+
+======  =========================================================================  =====
+Edge    Pins                                                                       Count
+======  =========================================================================  =====
+west    ``in_data``, ``in_valid``, ``in_type``                                     522
+east    ``out_data``, ``out_valid``, ``out_type``, ``cr_freeze``, ``cr_lock``      538
+south   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                 75
+======  =========================================================================  =====
+
+Signals use M1 to M7, and M8 and M9 carry the power mesh. M7 straps at most 20 um apart over
+the tiles join the mesh to the tiles' M6 supply pins. The longest register-to-register paths in
+the top run the length of a band, from the read registers to the farthest band register and
+from the nearest band register to the east edge, about 330 um, which repeaters cover in about
+450 ps.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared, 1% inside the tile and 2% at the top,
+because the two drops add. For the drop analysis each 1R1W macro draws 3 mW and each
+single-port macro 5 mW. The block is estimated at 150 to 250 mW, 3.6 to 6.6 W/mm² over the
+tiles, so the top's mesh is sized for that with supply feed points on M9 at 25 um pitch or less
+over the whole die, which stand for the chip's grid above the block. The tile's own drop is
+analysed with feed points at the M7 crossings of its M6 pins, not along their whole length, so
+the two checked figures bound the real sum.
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and minimum delays are 0. Setup is timed at SS
+with 5% OCV, and hold at SS and FF. A budget counts from the mean clock arrival at the
+registers. "Inside" is the period less the outside share and the 30 ps setup uncertainty.
+
+Top budgets
+~~~~~~~~~~~
+
+=====================================  =====  ======================  ========
+Ports                                  Mode   Outside                 Inside
+=====================================  =====  ======================  ========
+``in_*``                               func   425 ps (45%)            486 ps
+``out_*``                              func   515 ps (55%)            396 ps
+``cr_freeze``, ``cr_lock``             func   612 ps (65%)            299 ps
+``rst_n``, ``scan_*``, others          func   375 ps (40%)            536 ps
+``scan_*``                             shift  2,000 ps (40% of 5 ns)  2,970 ps
+=====================================  =====  ======================  ========
+
+Outputs are loaded with 5 fF. The 299 ps for freeze and lock is why their registers sit at the
+east edge, and why freeze reaches the tiles one cycle later.
+
+Tile budgets
+~~~~~~~~~~~~
+
+Every functional tile input comes from a band register and every functional output goes to a
+band register, so each boundary path is register to register within one cycle. The band
+register sits beside the tile, at most about one tile side (65 um) plus the band and channel
+away, about 100 um of wire in all. The estimate at SS for RVT cells, from the kit's Liberty
+and the platform's mean signal wire (32 ohm/um, 0.17 fF/um), is:
+
+========================================================  ========
+Part                                                      Estimate
+========================================================  ========
+register clock to output, into a buffer                   95 ps
+``BUFx4`` driving 100 um of wire (17 fF)                  65 ps
+wire RC, 0.4·R·C with 3.2 kohm and 17 fF                  22 ps
+tile input buffer and setup                               70 ps
+========================================================  ========
+
+An input path thus needs about 180 ps outside the tile and 70 ps inside, and an output path
+about 160 ps inside and 50 to 100 ps outside, against 911 ps. Giving the top 40% of the period
+outside leaves it about 200 ps over its estimate for the skew between the band registers and
+the tile's registers and for detours, and leaves the tile more than three times its own need,
+so either level can close without the other. The reset trunk copy beside each tile's south edge
+puts ``rst_n`` under the same estimate. The scan ports in shift mode also pass the top's wiring
+from its south edge, so the tile gives them 60% outside.
+
+These are the tile's constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 20 18
+
+   * - Ports
+     - Dir
+     - Mode
+     - Outside
+     - Inside
+   * - ``in_data``, ``in_valid``, ``cfg_we``, ``cfg_addr``, ``cfg_data``, ``freeze``
+     - in
+     - func
+     - 376 ps (40%)
+     - 535 ps
+   * - ``out_data``, ``out_valid``, ``lock``, ``hist_data``
+     - out
+     - func
+     - 376 ps (40%)
+     - 535 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - func
+     - 376 ps (40%)
+     - 535 ps
+   * - ``scan_out``
+     - out
+     - func
+     - 376 ps (40%)
+     - 535 ps
+   * - ``scan_en``, ``scan_in``
+     - in
+     - shift
+     - 3,000 ps (60%)
+     - 1,970 ps
+   * - ``scan_out``
+     - out
+     - shift
+     - 3,000 ps (60%)
+     - 1,970 ps
+   * - every other port
+     - in, out
+     - shift
+     - 2,000 ps (40%)
+     - 2,970 ps
+
+Minimum delays are 0 and inputs are driven by ``BUFx2_ASAP7_75t_R``, as at the top. Outputs
+are loaded with 20 fF, the estimated 100 um of wire and one register pin. The top balances its
+band registers against the tile's internal clock arrival, and flat timing across both levels
+checks the budgets. Flat timing can show hold inside a hardened block a few picoseconds worse
+than the block alone, so the tile keeps about 10 ps of hold margin at its pin registers.
+
+Size
+----
+
+======================================  ========================================  =============
+Level                                   Cells                                     Cell area
+======================================  ========================================  =============
+``ptr_tile``, ``GRAD_LANES`` = 1        21,000 to 24,000, about 1,600 flops       about 2,300 um²
+``ptr_tile``, ``GRAD_LANES`` = 2        27,000 to 30,000                          about 2,800 um²
+``ptr_top`` own logic                   about 12,000 synthesized (4,000 flops),   about 2,100 um²
+                                        about 18,000 placed
+======================================  ========================================  =============
+
+The first synthesis counts the tile's cells, and ``GRAD_LANES`` is then set to the value that
+comes nearest 26,000 cells. Hold buffers at the macro pins (about 4,600 cells) and band
+repeaters (about 1,500) make up most of the difference between the top's synthesized and placed
+counts. The top's outline is set by its floorplan rather than its logic. The whole block places
+about 225,000 cells.
+
+Threshold voltages and leakage
+------------------------------
+
+Synthesis and closure may use SLVT, LVT and RVT cells. At sign-off every level holds SLVT at
+most 35% of cells and RVT at least 30%, which the pluggable module's power envelope sets. The
+angle loop (stages 3, 5 and 10 are the longest) and the freeze and lock paths are where SLVT is
+needed.
+Once timing closes, a leakage-recovery ECO on each level's closed, routed database swaps cells
+to higher threshold voltages by slack, with no change to placement or metal. Setup and hold
+must stay non-negative at both corners after it. It reports TT leakage and the mix per level
+before and after, and has its own sign-off configuration with the same limits and a frozen
+table. The hand-off is the ECO database.
+
+Macro views
+-----------
+
+Both macros are abstracts with a typical-only Liberty view and no GDS. Each has a wrapper
+(``ptr_sram_1r1w_128x64``, ``ptr_sram_sp_256x128``) and a behavioural model written by the
+project. Every macro input needs about 50 ps of hold at every corner. Timing on paths to and
+from the macros, hold buffers at their pins, and the IR drop that rests on the assumed macro
+powers are estimates, and the run records mark them so.
