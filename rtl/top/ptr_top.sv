@@ -73,6 +73,16 @@ module ptr_top (
   logic [7:0]       band_out_valid;
   logic [7:0]       freeze;
   logic [7:0]       band_lock;
+  logic [7:0][63:0] tile_in_data;
+  logic [7:0]       tile_in_valid;
+  logic [7:0]       tile_cfg_we;
+  logic [7:0][3:0]  tile_cfg_address;
+  logic [7:0][31:0] tile_cfg_data;
+  logic [7:0]       tile_freeze;
+  logic [7:0][63:0] tile_out_data;
+  logic [7:0]       tile_out_valid;
+  logic [7:0]       tile_lock;
+  logic [7:0][31:0] tile_history;
 
   ptr_reset_pipe u_reset_pipe (
     .clk               (clk),
@@ -171,8 +181,8 @@ module ptr_top (
     .cfg_data     (cfg_data)
   );
 
-  // tiles, each with its band registers
-  for (genvar k = 0; k < 8; k++) begin : g_tile
+  // band registers beside each tile
+  for (genvar k = 0; k < 8; k++) begin : g_band
     logic        reset;
     logic        in_clk;
     logic [63:0] in_band_data;
@@ -182,10 +192,6 @@ module ptr_top (
     logic [3:0]  cfg_band_address;
     logic [31:0] cfg_band_data;
     logic        freeze_band;
-    logic [63:0] tile_out_data;
-    logic        tile_out_valid;
-    logic        tile_lock;
-    logic [31:0] tile_history;
     logic        out_clk;
     logic [63:0] out_band_data;
 
@@ -222,47 +228,182 @@ module ptr_top (
       end else begin
         in_band_valid <= read_valid[k];
         cfg_band_we <= cfg_we[k];
-        band_out_valid[k] <= tile_out_valid;
+        band_out_valid[k] <= tile_out_valid[k];
       end
     end
 
     always_ff @(posedge clk) begin
       freeze_band <= freeze[k];
-      band_lock[k] <= tile_lock;
-      band_history[32*k +: 32] <= tile_history;
+      band_lock[k] <= tile_lock[k];
+      band_history[32*k +: 32] <= tile_history[k];
     end
 
     ptr_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (tile_out_valid),
+      .enable      (tile_out_valid[k]),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_band_data <= tile_out_data;
+      out_band_data <= tile_out_data[k];
     end
 
     assign band_out_data[64*k +: 64] = out_band_data;
 
-    ptr_tile u_tile (
-      .clk       (clk),
-      .rst_n     (tile_rst_n[k]),
-      .in_data   (in_band_data),
-      .in_valid  (in_band_valid),
-      .out_data  (tile_out_data),
-      .out_valid (tile_out_valid),
-      .cfg_we    (cfg_band_we),
-      .cfg_addr  (cfg_band_address),
-      .cfg_data  (cfg_band_data),
-      .freeze    (freeze_band),
-      .lock      (tile_lock),
-      .hist_data (tile_history),
-      .scan_en   (scan_en),
-      .scan_in   (scan_in[4*k +: 4]),
-      .scan_out  (scan_out[4*k +: 4])
-    );
+    assign tile_in_data[k] = in_band_data;
+    assign tile_in_valid[k] = in_band_valid;
+    assign tile_cfg_we[k] = cfg_band_we;
+    assign tile_cfg_address[k] = cfg_band_address;
+    assign tile_cfg_data[k] = cfg_band_data;
+    assign tile_freeze[k] = freeze_band;
+
   end
+
+  // tiles
+  ptr_tile u_tile_0 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[0]),
+    .in_data   (tile_in_data[0]),
+    .in_valid  (tile_in_valid[0]),
+    .out_data  (tile_out_data[0]),
+    .out_valid (tile_out_valid[0]),
+    .cfg_we    (tile_cfg_we[0]),
+    .cfg_addr  (tile_cfg_address[0]),
+    .cfg_data  (tile_cfg_data[0]),
+    .freeze    (tile_freeze[0]),
+    .lock      (tile_lock[0]),
+    .hist_data (tile_history[0]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[3:0]),
+    .scan_out  (scan_out[3:0])
+  );
+
+  ptr_tile u_tile_1 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[1]),
+    .in_data   (tile_in_data[1]),
+    .in_valid  (tile_in_valid[1]),
+    .out_data  (tile_out_data[1]),
+    .out_valid (tile_out_valid[1]),
+    .cfg_we    (tile_cfg_we[1]),
+    .cfg_addr  (tile_cfg_address[1]),
+    .cfg_data  (tile_cfg_data[1]),
+    .freeze    (tile_freeze[1]),
+    .lock      (tile_lock[1]),
+    .hist_data (tile_history[1]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[7:4]),
+    .scan_out  (scan_out[7:4])
+  );
+
+  ptr_tile u_tile_2 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[2]),
+    .in_data   (tile_in_data[2]),
+    .in_valid  (tile_in_valid[2]),
+    .out_data  (tile_out_data[2]),
+    .out_valid (tile_out_valid[2]),
+    .cfg_we    (tile_cfg_we[2]),
+    .cfg_addr  (tile_cfg_address[2]),
+    .cfg_data  (tile_cfg_data[2]),
+    .freeze    (tile_freeze[2]),
+    .lock      (tile_lock[2]),
+    .hist_data (tile_history[2]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[11:8]),
+    .scan_out  (scan_out[11:8])
+  );
+
+  ptr_tile u_tile_3 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[3]),
+    .in_data   (tile_in_data[3]),
+    .in_valid  (tile_in_valid[3]),
+    .out_data  (tile_out_data[3]),
+    .out_valid (tile_out_valid[3]),
+    .cfg_we    (tile_cfg_we[3]),
+    .cfg_addr  (tile_cfg_address[3]),
+    .cfg_data  (tile_cfg_data[3]),
+    .freeze    (tile_freeze[3]),
+    .lock      (tile_lock[3]),
+    .hist_data (tile_history[3]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[15:12]),
+    .scan_out  (scan_out[15:12])
+  );
+
+  ptr_tile u_tile_4 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[4]),
+    .in_data   (tile_in_data[4]),
+    .in_valid  (tile_in_valid[4]),
+    .out_data  (tile_out_data[4]),
+    .out_valid (tile_out_valid[4]),
+    .cfg_we    (tile_cfg_we[4]),
+    .cfg_addr  (tile_cfg_address[4]),
+    .cfg_data  (tile_cfg_data[4]),
+    .freeze    (tile_freeze[4]),
+    .lock      (tile_lock[4]),
+    .hist_data (tile_history[4]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[19:16]),
+    .scan_out  (scan_out[19:16])
+  );
+
+  ptr_tile u_tile_5 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[5]),
+    .in_data   (tile_in_data[5]),
+    .in_valid  (tile_in_valid[5]),
+    .out_data  (tile_out_data[5]),
+    .out_valid (tile_out_valid[5]),
+    .cfg_we    (tile_cfg_we[5]),
+    .cfg_addr  (tile_cfg_address[5]),
+    .cfg_data  (tile_cfg_data[5]),
+    .freeze    (tile_freeze[5]),
+    .lock      (tile_lock[5]),
+    .hist_data (tile_history[5]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[23:20]),
+    .scan_out  (scan_out[23:20])
+  );
+
+  ptr_tile u_tile_6 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[6]),
+    .in_data   (tile_in_data[6]),
+    .in_valid  (tile_in_valid[6]),
+    .out_data  (tile_out_data[6]),
+    .out_valid (tile_out_valid[6]),
+    .cfg_we    (tile_cfg_we[6]),
+    .cfg_addr  (tile_cfg_address[6]),
+    .cfg_data  (tile_cfg_data[6]),
+    .freeze    (tile_freeze[6]),
+    .lock      (tile_lock[6]),
+    .hist_data (tile_history[6]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[27:24]),
+    .scan_out  (scan_out[27:24])
+  );
+
+  ptr_tile u_tile_7 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[7]),
+    .in_data   (tile_in_data[7]),
+    .in_valid  (tile_in_valid[7]),
+    .out_data  (tile_out_data[7]),
+    .out_valid (tile_out_valid[7]),
+    .cfg_we    (tile_cfg_we[7]),
+    .cfg_addr  (tile_cfg_address[7]),
+    .cfg_data  (tile_cfg_data[7]),
+    .freeze    (tile_freeze[7]),
+    .lock      (tile_lock[7]),
+    .hist_data (tile_history[7]),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[31:28]),
+    .scan_out  (scan_out[31:28])
+  );
 
   // east region
   assign north_history = band_history[127:0];
