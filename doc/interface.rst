@@ -393,7 +393,9 @@ sampled at edges up to e_r+2 are ignored, and the first word accepted is the one
 e_r+3. From the fourth edge after ``rst_n`` is first sampled low until data arrives,
 ``out_valid`` and ``out_type`` are 0 and ``cr_lock`` is 0. A word sampled at edge e gets its
 response only if ``rst_n`` is high at every edge from e-3 to e+8, and a reset empties the
-pending queue. There is a single clock domain, so a reset always covers the whole block.
+pending queue. No log write is made to a history memory at an edge where its history unit
+is in reset, and a write held for a read is dropped. The row then keeps its earlier content.
+There is a single clock domain, so a reset always covers the whole block.
 
 At the tile, a register is in reset at edge x when the tile's ``rst_n`` pin was low at edge
 x-2, and the minimum is again 2 edges. If r is the first edge with the pin high, the first

@@ -31,7 +31,7 @@ module ptr_history (
 
   // a log write that meets a read is held for one edge, which is safe because
   // strobes are at least two edges apart
-  assign write = hold_valid & ~read_request;
+  assign write = hold_valid & ~read_request & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -45,7 +45,7 @@ module ptr_history (
 
   ptr_sram_sp_256x128 u_sram (
     .clk          (clk),
-    .enable       (read_request | hold_valid),
+    .enable       (read_request | write),
     .write_enable (write),
     .address      (read_request ? read_row : hold_row),
     .write_data   (hold_data),
