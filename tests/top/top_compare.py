@@ -14,8 +14,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
 
 import ptr_model  # noqa: E402
+from gen_cases import grad_lanes  # noqa: E402
 
 WORK = ROOT / "build" / "top_compare"
 KIT_SEQ_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -256,7 +258,7 @@ def scenario(seed):
 
 
 def run_model(edges):
-    top = ptr_model.Top()
+    top = ptr_model.Top(grad_lanes())
     expected = []
     for rst_n, word_type, valid, data, freeze in edges:
         out = top.step(rst_n, word_type, valid, data, freeze)
