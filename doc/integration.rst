@@ -24,7 +24,7 @@ Clock, reset and scan
 same pin at 5 ns. The insertion delay to the block's registers is given by its timing views.
 ``rst_n`` is synchronous and captured by one register, so the chip must synchronize it to
 ``clk`` and hold it low for at least 2 cycles. If ``rst_n`` is first sampled high at edge e_r,
-the first input word accepted is the one sampled at edge e_r+3. The 36 scan chains each have
+the first input word accepted is the one sampled at edge e_r+3. The 37 scan chains each have
 their own ``scan_in`` and ``scan_out`` bit, none longer than about 1,000 flops, and ``scan_en``
 must be held at 0 in functional mode.
 

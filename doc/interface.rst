@@ -29,13 +29,13 @@ east    ``cr_lock``    out  8      lock status, bit k from tile k
 south   ``clk``        in   1      clock
 south   ``rst_n``      in   1      synchronous reset, active low
 south   ``scan_en``    in   1      scan shift enable, also the test enable of every clock gate
-south   ``scan_in``    in   36     scan chain inputs
-south   ``scan_out``   out  36     scan chain outputs
+south   ``scan_in``    in   37     scan chain inputs
+south   ``scan_out``   out  37     scan chain outputs
 ======  =============  ===  =====  ==========================================================
 
 Every functional input is captured by a register at its own edge, and every functional
 output comes straight from a register at its own edge. Scan bit 4k+j is chain j of tile k
-(k = 0 to 7, j = 0 to 3), and bit 32+j is chain j of the top's own logic. The chains are
+(k = 0 to 7, j = 0 to 3), and bit 32+j is chain j of the top's own logic (j = 0 to 4). The chains are
 stitched in layout, so the RTL ties ``scan_out`` to 0.
 
 Tile ports

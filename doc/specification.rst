@@ -372,9 +372,9 @@ Reset, gives the exact timing.
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flop. The block has 36 chains, each on its own ``scan_in`` and
-``scan_out`` pair at the top: four in each tile (about 400 flops each at ``GRAD_LANES`` = 1)
-and four for the top's own logic (about 1,000 flops each). No chain is longer than about 1,000
+Every flip-flop is a scan flop. The block has 37 chains, each on its own ``scan_in`` and
+``scan_out`` pair at the top: four in each tile (about 460 flops each at ``GRAD_LANES`` = 2)
+and five for the top's own logic (about 900 flops each). No chain is longer than about 1,000
 flops, which is 5 us of shift at 200 MHz. ``clk``, ``scan_en`` and the chain ends are exempt
 from the tile's pin-register rule. ``scan_en`` reaches every SE pin and every clock gate's test
 enable through a buffer tree and is timed in shift mode. The flow leaves ``scan_en`` free, so

@@ -11,9 +11,9 @@ module ptr_top (
   output logic [7:0]   cr_lock,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [36:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out
+  output logic [36:0]  scan_out
 );
 
   logic [7:0]       tile_rst_n;
@@ -471,6 +471,6 @@ module ptr_top (
   );
 
   // the top's own chains are stitched in layout
-  assign scan_out[35:32] = 4'h0;
+  assign scan_out[36:32] = 5'h0;
 
 endmodule

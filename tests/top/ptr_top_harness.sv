@@ -18,7 +18,7 @@ module ptr_top_harness;
   logic [1:0]   out_type;
   logic [7:0]   cr_freeze;
   logic [7:0]   cr_lock;
-  logic [35:0]  scan_out;
+  logic [36:0]  scan_out;
 
   string case_name;
   int    edges;
@@ -37,7 +37,7 @@ module ptr_top_harness;
     .cr_freeze (cr_freeze),
     .cr_lock   (cr_lock),
     .scan_en   (1'b0),
-    .scan_in   (36'h0),
+    .scan_in   (37'h0),
     .scan_out  (scan_out)
   );
 
