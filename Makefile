@@ -217,3 +217,21 @@ $(TILE)/images/%.png: $(TILE)/%.odb flow/scripts/save_image.tcl
 	mkdir -p $(dir $@)
 	IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$(TILE)/$*.def IMAGE_FILE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/save_image.tcl > $(TILE)/logs/image_$*.log 2>&1
+
+# continuous integration
+# Function checks at both levels (mutants included), the model's own tests, the tile's
+# flow through global placement with its equivalence proof, the early sign-off and the
+# floorplan checks of both levels.
+CI_JOBS ?= 7
+
+.PHONY: ci model-test function-tile function-top
+ci: model-test function-tile function-top ci-tile early-tile check-tile-floorplan ci-top
+
+model-test:
+	python3 -m pytest -q tests/model
+
+function-tile:
+	signoff run signoff/ptr_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_tile
+
+function-top:
+	signoff run signoff/ptr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
