@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is a run that decided something. Setup slack is at SS, hold at FF unless marked,
+both with 5% derates and the specification's uncertainty. Records of the runs are in
+``records/``.
+
+=====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
+run                    commit   level   stage reached   WNS (ps)   TNS    hold (ps)   overflow  DRC    area
+=====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
+first_synthesis        4592562  tile    synthesis       n/a        n/a    n/a         n/a       n/a    18,084 cells, 2,405 um2
+tile_placement         bf9d042  tile    placement       +36.7      0      +5.1 (SS)   n/a       n/a    62.9%, 67 x 67 um
+tile_placement         bf9d042  tile    routed          +27.1      0      +11.2       0         0      64%, 67 x 67 um
+top_placement          67605c6  top     placement       +74.0      0      -9.2 (SS)   n/a       n/a    58.6%, 388 x 198 um
+=====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
