@@ -196,6 +196,10 @@ check-tile-floorplan: $(TILE)/floorplan.odb $(TILE)/place.odb
 		--start $(TILE)/floorplan.def --placed $(TILE)/place.def $(foreach lef,$(TILE_LEFS),--lef $(lef))" \
 	openroad -python -no_init -exit flow/scripts/check_floorplan.py 2>&1 \
 		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components'
+	mkdir -p $(TILE)/checks
+	$(call tile_feeds,$(TILE)/floorplan.def,$(TILE)/checks/power_sources.toml)
+	cmp -s $(TILE)/checks/power_sources.toml signoff/ptr_tile_power.toml || \
+		{ echo "signoff/ptr_tile_power.toml does not match the power grid; run make tile-power-sources"; exit 1; }
 
 # sign-off's early checks on the placed layout
 early-tile: $(TILE)/place.odb
@@ -217,6 +221,106 @@ $(TILE)/images/%.png: $(TILE)/%.odb flow/scripts/save_image.tcl
 	mkdir -p $(dir $@)
 	IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$(TILE)/$*.def IMAGE_FILE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/save_image.tcl > $(TILE)/logs/image_$*.log 2>&1
+
+# picture of the routed tile for the runs and the README, kept under 300 KB
+.PHONY: tile-picture
+tile-picture: $(TILE)/final.odb flow/scripts/save_image.tcl
+	IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$(TILE)/final.def IMAGE_FILE=$(abspath runs/images/ptr_tile.png) \
+	IMAGE_PIXELS=360 IMAGE_LAYERS='M2 M3 M4 M5 M6' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/save_image.tcl > $(TILE)/logs/image_readme.log 2>&1
+	@ls -l runs/images/ptr_tile.png
+
+# power grid feed points
+# The tile's drop is judged with feeds only where the top's M7 straps cross its M6 pins.
+# Those straps stand 10.8 um apart for each net (VSS 2.0 um and VDD 7.4 um from the top's
+# core edge), so each of the four tile columns meets them at another offset. Each net is
+# fed as in the column that leaves the longest strap end unfed: VDD as in the fourth
+# column (first crossing 9.392 um from the tile's west edge) and VSS as in the second
+# (10.664 um).
+TILE_FEED_PITCH := 10.8
+TILE_FEED_VDD := 9.392
+TILE_FEED_VSS := 10.664
+tile_feeds = python3 flow/scripts/tile_power_sources.py $(1) $(2) \
+	--pitch $(TILE_FEED_PITCH) --vdd $(TILE_FEED_VDD) --vss $(TILE_FEED_VSS)
+
+.PHONY: tile-power-sources
+tile-power-sources: $(TILE)/floorplan.odb
+	$(call tile_feeds,$(TILE)/floorplan.def,signoff/ptr_tile_power.toml)
+
+# threshold voltage mix of the routed tile
+.PHONY: vt-mix-tile
+vt-mix-tile: $(TILE)/final.odb
+	python3 flow/scripts/vt_mix.py $(TILE)/final.v --slvt-max 35 --rvt-min 30
+
+# hand-off views
+# Each corner's timing view and parasitics come from a session of their own, because with
+# several corners loaded every view gets the slow clock-to-output. The constraints lose
+# set_driving_cell, which would add the port driver's delay to every arc.
+TILE_VIEWS_DIR := $(TILE)/views
+tile_view_corner_slow := SS
+tile_view_corner_typical := TT
+tile_view_corner_fast := FF
+TILE_VIEW_CORNERS := slow typical fast
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS_DIR)/ptr_tile,.lef .v .gds _func.sdc _shift.sdc \
+	$(foreach corner,$(TILE_VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEW_FILES)
+
+$(TILE)/view_logs/ptr_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_VIEWS_DIR)/ptr_tile_%.lib $(TILE_VIEWS_DIR)/ptr_tile_%.spef: $(TILE)/final.odb $(TILE)/view_logs/ptr_tile_views.sdc flow/scripts/timing_view.tcl
+	mkdir -p $(dir $@)
+	VIEW_LIBS='$(call asap7_libs,$(tile_view_corner_$*),$(TILE_VT))' VIEW_DB=$(TILE)/final.odb \
+	VIEW_SDC=$(TILE)/view_logs/ptr_tile_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_SPEF=$(TILE_VIEWS_DIR)/ptr_tile_$*.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(call pnr_script,flow/scripts/timing_view.tcl,$(TILE)/view_logs/$*.log)
+
+$(TILE_VIEWS_DIR)/ptr_tile.lef: $(TILE)/final.odb flow/scripts/abstract_view.tcl
+	mkdir -p $(dir $@) $(TILE)/view_logs
+	VIEW_DB=$(TILE)/final.odb VIEW_LEF=$@ \
+	$(call pnr_script,flow/scripts/abstract_view.tcl,$(TILE)/view_logs/abstract.log)
+
+$(TILE_VIEWS_DIR)/ptr_tile.v: $(TILE)/final.odb
+	mkdir -p $(dir $@)
+	cp $(TILE)/final.v $@
+
+$(TILE_VIEWS_DIR)/ptr_tile.gds: $(TILE)/final.odb
+	mkdir -p $(dir $@)
+	cp $(TILE)/final.gds $@
+
+$(TILE_VIEWS_DIR)/ptr_tile_%.sdc: constraints/ptr_tile_%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# scan shift simulation
+# Each chain is traced through the routed netlist for its length and inversions, then a
+# random pattern is shifted through every chain at the shift period and read back. The
+# kit ships RVT cell models only, so the other threshold voltages are copied from them at
+# run time.
+TILE_SCAN := $(TILE)/scan_sim
+
+.PHONY: scan-sim-tile
+scan-sim-tile: $(TILE_SCAN)/pass
+
+$(TILE_SCAN)/cells.v: flow/scripts/cell_models.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+$(TILE_SCAN)/pass: $(TILE)/final.odb $(TILE_SCAN)/cells.v tb/ptr_tile_scan_tb.sv flow/scripts/scan_chains.py
+	rm -f $@
+	python3 flow/scripts/scan_chains.py $(TILE)/final.v --chains 4 --max-length 1000 --plusargs $(TILE_SCAN)/chains.args
+	$(call simulate,ptr_tile_scan_tb,-nospecify --seed 1 $(TILE_SCAN)/cells.v $(TILE)/final.v tb/ptr_tile_scan_tb.sv,$$(cat $(TILE_SCAN)/chains.args) +period_ns=5,$(TILE_SCAN)/shift.log)
+	grep -A1 'bits read back' $(TILE_SCAN)/shift.log
+	grep -q '^SCAN SHIFT PASS' $(TILE_SCAN)/shift.log
+	touch $@
+
+# whole sign-off of the routed tile, with the project's own checks
+.PHONY: signoff-tile
+signoff-tile: scan-sim-tile vt-mix-tile views-tile
+	signoff run signoff/ptr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_tile
 
 # continuous integration
 # Function checks at both levels (mutants included), the model's own tests, the tile's

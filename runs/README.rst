@@ -12,4 +12,7 @@ first_synthesis        4592562  tile    synthesis       n/a        n/a    n/a   
 tile_placement         bf9d042  tile    placement       +36.7      0      +5.1 (SS)   n/a       n/a    62.9%, 67 x 67 um
 tile_placement         bf9d042  tile    routed          +27.1      0      +11.2       0         0      64%, 67 x 67 um
 top_placement          67605c6  top     placement       +74.0      0      -9.2 (SS)   n/a       n/a    58.6%, 388 x 198 um
+tile_power_grid        \-       tile    routed          +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
+tile_signoff           \-       tile    sign-off        +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
+tile_handoff           \-       tile    views, scan     n/a        n/a    n/a         n/a       n/a    n/a
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================

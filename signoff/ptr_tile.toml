@@ -1,4 +1,4 @@
-include = "signoff/ptr_tile.limits.toml"
+include = ["signoff/ptr_tile.limits.toml", "signoff/ptr_tile_power.toml"]
 design = "designs/ptr_tile.json"
 
 [files]

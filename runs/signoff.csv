@@ -1,0 +1,15 @@
+name,figure,value
+ptr_tile,bench_angle_loop_cycles,12
+ptr_tile,bench_symbols_per_cycle,16
+ptr_tile,cell_area_um2,2679.85
+ptr_tile,core_area_um2,4209.54
+ptr_tile,die_area_um2,4493.83
+ptr_tile,excepted_endpoints,0
+ptr_tile,exceptions,2
+ptr_tile,hold_slack_ns,0.00994
+ptr_tile,period_ns,0.941
+ptr_tile,power_mw,9.93179
+ptr_tile,setup_slack_ns,0.022731
+ptr_tile,synth_cells,18169
+ptr_tile,timed_endpoints,7618
+ptr_tile,wire_length_um,80551.5
