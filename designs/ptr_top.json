@@ -57,7 +57,8 @@
       "+test=history",
       "+test=deskew",
       "+test=converge",
-      "+test=config"
+      "+test=config",
+      "+test=steps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from ptr_model import Top
+from ptr_model import Top, butterfly, coefficients, rnd_sat, stokes
 
 CASES = ROOT / "tests" / "cases"
 TILE_RTL = ROOT / "rtl" / "tile" / "ptr_tile.sv"
@@ -194,6 +194,22 @@ class Stimulus:
                 if not mask >> k & 1:
                     data |= slot_of(filler, k) << (64 * k)
             self.word(SAMPLE, mask, data)
+
+
+class Probe:
+    """The model stepped along with a stimulus while it is written, for scenarios that must meet a model state."""
+
+    def __init__(self, stimulus, lanes):
+        self.stimulus = stimulus
+        self.top = Top(lanes)
+        self.stepped = 0
+
+    def state(self):
+        # the state after the last edge written so far
+        for rst_n, in_type, valid, freeze, data in self.stimulus.rows[self.stepped:]:
+            self.top.step(rst_n, in_type, valid, data, freeze)
+        self.stepped = len(self.stimulus.rows)
+        return self.top
 
 
 class WatchedRows(list):
@@ -577,21 +593,23 @@ def case_reset(lanes):
     stimulus.request(status=1)
     stimulus.samples(sources, 100)
 
-    # a reset that reaches the history unit at the edge where a log write waits behind a read drops that
-    # write, so row 60 reads back as it was logged before
-    cleared = stimulus.edge
-    stimulus.config(TOP, HISTORY, 0x102)
-    stimulus.samples(sources, 113)
-    held_request = stimulus.edge
-    stimulus.request(7, 0)
-    stimulus.samples(sources, 6)
-    stimulus.reset(2)
-    stimulus.marker()
-    stimulus.samples(sources, 40)
-    stimulus.request(60, 0)
-    stimulus.samples(sources, 1)
-    stimulus.request(60, 1)
-    stimulus.samples(sources, 20)
+    # a reset that reaches a history unit at the edge where its log write waits behind a read drops that
+    # write, so row 60 of that memory reads back as it was logged before
+    held = []
+    for memory in range(2):
+        cleared = stimulus.edge
+        stimulus.config(TOP, HISTORY, 0x102)
+        stimulus.samples(sources, 113)
+        held.append((cleared, stimulus.edge))
+        stimulus.request(7, memory)
+        stimulus.samples(sources, 6)
+        stimulus.reset(2)
+        stimulus.marker()
+        stimulus.samples(sources, 40)
+        stimulus.request(60, 0)
+        stimulus.samples(sources, 1)
+        stimulus.request(60, 1)
+        stimulus.samples(sources, 20)
 
     # resets at random points of the traffic
     for _ in range(3):
@@ -609,8 +627,9 @@ def case_reset(lanes):
     outputs = simulate(stimulus, lanes)
     found = responses(outputs)
     expect(not any(data >> 10 & 1 for _, out_type, data in found if out_type == STATUS_WORD), "a word was refused")
-    strobe = held_request + 9
-    expect(strobe in stimulus.strobes and (strobe - cleared - 3) // 2 == 60, "no log write of row 60 behind the read")
+    for cleared, held_request in held:
+        strobe = held_request + 9
+        expect(strobe in stimulus.strobes and (strobe - cleared - 3) // 2 == 60, "no log write of row 60 behind the read")
     return stimulus, outputs, f"{len(found)} responses"
 
 
@@ -782,6 +801,19 @@ def case_deskew(lanes):
         stimulus.samples(counters, 45, valid)
         stimulus.idle(rng.randrange(1, 8))
     status()
+    stimulus.idle(RESPONSE_LATENCY)
+
+    # at a low threshold, each subcarrier once the last to reach it, by three words, and once disabled
+    stimulus.config(TOP, THRESHOLD, 8)
+    for k in range(SLOTS):
+        for mask, lag in ((ALL, 3), (ALL & ~(1 << k), 0)):
+            stimulus.config(TOP, TOP_CONTROL, 0x100 | mask)
+            for counter in counters:
+                counter.restart(1)
+            stimulus.idle(2)
+            stimulus.marker()
+            begin = stimulus.edge
+            stimulus.samples(counters, 24, lambda edge, j, k=k, lag=lag: j != k or edge >= begin + lag)
     stimulus.idle(RESPONSE_LATENCY + 2)
 
     outputs = simulate(stimulus, lanes)
@@ -893,14 +925,18 @@ def case_config(lanes):
     stimulus.samples(sources, 150)
 
     # adjacent queue entries differ in address, so that an entry that takes the next one's address shows
-    def mixed_write(k):
-        address = rng.choice([LOCK, PHI, THETA])
+    last_address = [None]
+
+    def mixed_write(k, choices=(LOCK, PHI, THETA)):
+        address = rng.choice([choice for choice in choices if choice != last_address[0]])
+        last_address[0] = address
         data = rng.randrange(5, 60) if address == LOCK else rng.getrandbits(12)
         stimulus.config(k, address, data)
 
-    # queue full, the ninth write refused, a top write still taken
+    # queue full, the ninth write refused, a top write still taken; every entry turns an angle, so that an
+    # entry overwritten in the queue shows in its tile's samples
     for k in list(range(SLOTS)) + [0]:
-        mixed_write(k)
+        mixed_write(k, (PHI, THETA))
     stimulus.config(TOP, THRESHOLD, 64)
     stimulus.request(status=1)
     stimulus.samples(sources, 150)
@@ -918,6 +954,10 @@ def case_config(lanes):
     stimulus.config(4, PHI, 900)
     stimulus.samples(sources, 150)
     stimulus.request(status=1)
+    stimulus.samples(sources, 20)
+    moved = disabled_write_below(stimulus, lanes, sources)
+
+    stimulus.request(status=1)
     stimulus.idle(130)
     stimulus.request(status=1)
     stimulus.idle(RESPONSE_LATENCY + 2)
@@ -933,7 +973,207 @@ def case_config(lanes):
     refusals = [status_fields(data) for _, out_type, data in found if out_type == STATUS_WORD and data >> 10 & 1]
     expect(len(refusals) == 1 and refusals[0]["refused_config"] and refusals[0]["pending"] == 8, f"refusals {refusals}")
     expect(status_fields(found[-1][2])["pending"] == 0, "queue not drained")
-    return stimulus, outputs, "one refusal with eight pending"
+    return stimulus, outputs, f"one refusal with eight pending, {moved}"
+
+
+# A write for a disabled tile enters entry 6 at the edge where a burst of seven with one tag becomes
+# eligible, and a rotation write follows it. As the burst drains, the rotation write moves down into the
+# entry that the disabled write held and must still wait for its own tag.
+def disabled_write_below(stimulus, lanes, sources):
+    rng = stimulus.rng
+    disabled, burst_tile, waiting_tile = 5, 3, 4
+    stimulus.config(TOP, TOP_CONTROL, 0x1FF & ~(1 << disabled))
+    stimulus.idle(2)
+    stimulus.marker()
+    stimulus.samples(sources, 100)
+    for number in range(7):
+        if number & 1:
+            stimulus.config(burst_tile, PHI, rng.getrandbits(12))
+        else:
+            stimulus.config(burst_tile, LOCK, rng.randrange(5, 60))
+    stimulus.samples(sources, 1)
+
+    probe = Probe(stimulus, lanes)
+    top = probe.state()
+    expect(len(top.queue) == 7, f"burst not pending: {top.queue}")
+    tag = top.queue[0][3]
+    expect(all(entry[3] == tag for entry in top.queue), "burst entries carry different tags")
+
+    # the read at the next edge brings rd_ptr to the tag, so the burst is eligible from the edge after it
+    while True:
+        top = probe.state()
+        levels = top.levels()
+        enabled = [k for k in range(SLOTS) if top.enable >> k & 1]
+        if top.rd_ptr == (tag - 1) & 0xFF and top.started and all(levels[k] for k in enabled):
+            break
+        expect(stimulus.edge < 8000, "burst tag never reached")
+        stimulus.samples(sources, 1)
+    stimulus.config(disabled, LOCK, 40)
+    stimulus.config(waiting_tile, THETA, rng.choice([1, -1]) * rng.randrange(300, 700) & 0xFFF)
+    stimulus.samples(sources, 1)
+
+    top = probe.state()
+    expect([entry[0] for entry in top.queue] == [burst_tile] * 5 + [disabled, waiting_tile],
+           f"queue after the shift setup {top.queue}")
+    expect(top.queue[6][3] != top.rd_ptr, "waiting write is due at once")
+    stimulus.samples(sources, 150)
+    return f"waiting write above a disabled entry at edge {stimulus.edge - 150}"
+
+
+def lane_word(lane):
+    return pack_lane(complex(*lane[0:2]), complex(*lane[2:4]))
+
+
+def lane_gradients(lane, theta_code, phi_code):
+    a, br, bi, cp, sp, cbr, cbi = coefficients(theta_code, phi_code)
+    s1, s2, s3 = stokes(*butterfly(lane, a, br, bi))
+    s1r = rnd_sat(s1, 5, 12)
+    return s1r * rnd_sat(s2 * cp + s3 * sp, 14, 12), s1r * rnd_sat(s3 * cbr - s2 * cbi, 14, 12)
+
+
+def strongest_lane(rng, theta_code, phi_code, which):
+    best, best_lane = 0, None
+    for _ in range(20000):
+        lane = [rng.randrange(-128, 128) for _ in range(4)]
+        gradient = lane_gradients(lane, theta_code, phi_code)[which]
+        if abs(gradient) > abs(best):
+            best, best_lane = gradient, lane
+    return best, lane_word(best_lane)
+
+
+def gradient_table(rng, theta_code, phi_code, which):
+    # random lanes, small ones, and lanes near the strongest ones, since random lanes are sparse at both
+    # ends of the range
+    table = {}
+
+    def add(lane):
+        table.setdefault(lane_gradients(lane, theta_code, phi_code)[which], lane)
+
+    for _ in range(100000):
+        add([rng.randrange(-128, 128) for _ in range(4)])
+    for _ in range(20000):
+        add([rng.randrange(-24, 25) for _ in range(4)])
+    for value in sorted(table, key=abs)[-500:]:
+        for _ in range(60):
+            add([max(-128, min(127, v + rng.randrange(-4, 5))) for v in table[value]])
+    return table
+
+
+def slot_for(rng, table, target, lanes):
+    # a slot whose gradient lanes add up to the target exactly
+    if lanes == 1:
+        return lane_word(table[target]) if target in table else None
+    values = list(table)
+    rng.shuffle(values)
+    for value in values:
+        if target - value in table:
+            return lane_word(table[value]) | lane_word(table[target - value]) << 32
+    return None
+
+
+def observer_slots(rng, upper, lower):
+    # slots that give no gradient at either angle and leave the butterflies differently at the two
+    observers = []
+    while len(observers) < 4:
+        lanes_found = []
+        while len(lanes_found) < 2:
+            lane = [rng.randrange(-128, 128) for _ in range(4)]
+            rotated = [butterfly(lane, *coefficients(*codes)[:3]) for codes in (upper, lower)]
+            if rotated[0] != rotated[1] and all(rnd_sat(stokes(*out)[0], 5, 12) == 0 for out in rotated):
+                lanes_found.append(lane)
+        observers.append(lane_word(lanes_found[0]) | lane_word(lanes_found[1]) << 32)
+    return observers
+
+
+def case_steps(lanes):
+    stimulus = Stimulus(110)
+    rng = stimulus.rng
+    start(stimulus)
+    stimulus.config(TOP, THRESHOLD, 8)
+    zero = [ConstantSource(0)] * SLOTS
+    stimulus.marker()
+    stimulus.samples(zero, 20)
+
+    # a low threshold keeps the buffers short, so each group of eight writes is issued within the zero
+    # slots that follow it
+    def write_all(address, values):
+        for k in range(SLOTS):
+            stimulus.config(k, address, values[k])
+        stimulus.samples(zero, 16)
+
+    # tiles 0 to 3 at +45 degrees, tiles 4 to 7 at -45 degrees a quarter turn on, so that steps of both
+    # signs saturate; zero slots give no gradient and hold the written angles
+    theta_codes = [512] * 4 + [-512 & 0xFFF] * 4
+    phi_codes = [0] * 4 + [1024] * 4
+    limit = 1 << 19
+    saturated = []
+    for which, step in ((1, step_value(31, 0)), (0, step_value(0, 31))):
+        strong = [strongest_lane(rng, theta_codes[k], phi_codes[k], which) for k in range(SLOTS)]
+        saturated.append(all(abs(lanes * gradient) >= limit for gradient, _ in strong))
+        write_all(STEP, [step] * SLOTS)
+        write_all(THETA, theta_codes)
+        write_all(PHI, phi_codes)
+        stimulus.samples([ConstantSource(slot | slot << 32) for _, slot in strong], 30)
+        stimulus.samples(zero, 16)
+
+    # gradients at the rounding point of every shift: a negative tie, which rounds away from zero, a
+    # negative tie plus the lowest bit that the sticky term must see, which rounds to zero, and a positive
+    # tie that turns the angle back; targets beyond the largest gradient that the arithmetic can produce
+    # are left out
+    probe = Probe(stimulus, lanes)
+    ties = 0
+    missed = []
+    for which, limit, shifts in ((1, 1 << (17 + lanes), range(2, 22)), (0, 1 << (18 + lanes), range(2, 23))):
+        write_all(THETA, [512] * SLOTS)
+        write_all(PHI, [0] * SLOTS)
+        lower = (511, 0) if which == 0 else (512, 4095)
+        tables = {codes: gradient_table(rng, *codes, which) for codes in ((512, 0), lower)}
+        observers = [ConstantSource(slot) for slot in observer_slots(rng, (512, 0), lower)]
+
+        # a step of one unit of 2^-8 code moves the angle across a code boundary, and the observers show
+        # that in their rotated samples; the positive tie and the slot after it are rotated one unit lower
+        def emit(slot, observe):
+            stimulus.samples([ConstantSource(slot)] * SLOTS, 1)
+            if observe:
+                stimulus.samples(zero, 11)
+                for observer in observers:
+                    stimulus.samples([observer] * SLOTS, 1)
+
+        for shift in shifts:
+            write_all(STEP, [step_value(31, shift) if which else step_value(shift, 31)] * SLOTS)
+            tile = probe.state().tiles[0]
+            expect((tile.theta_acc, tile.phi_acc) == (512 << 8, 0), f"angles moved at shift {shift}")
+            # one lane alone reaches few exact products of larger powers of two, so a tie and its
+            # positive partner are left out together when either is missing
+            half = 1 << (shift - 1)
+            wanted = [(-half, (512, 0)), (half, lower)] if half <= limit else []
+            slots = [slot_for(rng, tables[codes], target, lanes) for target, codes in wanted]
+            paired = len(slots) == 2 and None not in slots
+            if half // 2 <= limit:
+                wanted.append((-half // 2, lower if paired else (512, 0)))
+                slots.append(slot_for(rng, tables[wanted[-1][1]], -half // 2, lanes))
+            for number, ((target, codes), slot) in enumerate(zip(wanted, slots)):
+                if slot is None or (number < 2 and len(wanted) == 3 and not paired):
+                    expect(lanes == 1, f"no slot with gradient {target} at shift {shift}")
+                    missed.append(target)
+                else:
+                    emit(slot, target < 0)
+                ties += 1
+    write_all(STEP, [step_value(6, 6)] * SLOTS)
+
+    sources = [Source(rng, "qpsk", lambda edge, m=random_channel(rng): m) for _ in range(SLOTS)]
+    stimulus.samples(sources, 300)
+    for row in range(4):
+        stimulus.request(row, row & 1)
+        stimulus.samples(sources, 2)
+    stimulus.request(status=1)
+    stimulus.idle(RESPONSE_LATENCY + 2)
+
+    outputs = simulate(stimulus, lanes)
+    # with one gradient lane the phase gradient stays below 2^19, so only the rotation step saturates
+    expect(saturated[0] or lanes == 1, "phase step does not saturate at shift 0")
+    expect(saturated[1], "rotation step does not saturate at shift 0")
+    return stimulus, outputs, f"saturating steps, phase {saturated[0]}, rotation {saturated[1]}, {ties - len(missed)} of {ties} rounding ties"
 
 
 CASE_BUILDERS = {
@@ -946,6 +1186,7 @@ CASE_BUILDERS = {
     "deskew": case_deskew,
     "converge": case_converge,
     "config": case_config,
+    "steps": case_steps,
 }
 
 
