@@ -156,6 +156,7 @@ $(TILE)/final.odb: $(TILE_STAMPS)/finish
 	$(call tile_views,final,6_final,6_final)
 
 -include flow/ptr_top/ptr_top.mk
+include tests/tests.mk
 
 # checks
 # CI takes the flow through global placement, holds that layout to its constraints and
