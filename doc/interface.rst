@@ -50,7 +50,7 @@ east    ``out_data``   out  64     the rotated slot
 east    ``out_valid``  out  1      the rotated slot is valid
 north   ``cfg_we``     in   1      register write enable
 north   ``cfg_addr``   in   4      register address
-north   ``cfg_data``   in   32     register data
+north   ``cfg_data``   in   13     register data (bits 12 to 0 of the configuration word)
 north   ``freeze``     in   1      adaptation freeze
 north   ``lock``       out  1      lock status
 north   ``hist_data``  out  32     error and angles for history logging
@@ -166,6 +166,7 @@ Registers
 
 Every register is written by CONFIG words and read by no word. The STATUS word shows the
 alignment state. Unused data bits are ignored, and so are writes to addresses not listed.
+The tile bus carries data bits 12 to 0 only, which are all that the tile registers use.
 
 Top registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -406,7 +406,7 @@ Edge    Pins                                                            Count
 ======  ==============================================================  =====
 west    ``in_data``, ``in_valid``                                       65
 east    ``out_data``, ``out_valid``                                     65
-north   ``cfg_we``, ``cfg_addr``, ``cfg_data``, ``freeze``, ``lock``,   71
+north   ``cfg_we``, ``cfg_addr``, ``cfg_data``, ``freeze``, ``lock``,   52
         ``hist_data``
 south   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      11
 ======  ==============================================================  =====

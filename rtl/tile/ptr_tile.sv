@@ -9,7 +9,7 @@ module ptr_tile #(
   output logic        out_valid,
   input  logic        cfg_we,
   input  logic [3:0]  cfg_addr,
-  input  logic [31:0] cfg_data,
+  input  logic [12:0] cfg_data,
   input  logic        freeze,
   output logic        lock,
   output logic [31:0] hist_data,
@@ -77,7 +77,7 @@ module ptr_tile #(
     in_valid_pin <= in_valid;
     cfg_we_pin <= cfg_we;
     cfg_addr_pin <= cfg_addr;
-    cfg_data_pin <= cfg_data[12:0];
+    cfg_data_pin <= cfg_data;
     freeze_pin <= freeze;
   end
 

@@ -18,7 +18,7 @@ module ptr_cfg_decoder (
   output logic        tag_pause,
   output logic [7:0]  cfg_we,
   output logic [3:0]  cfg_address,
-  output logic [31:0] cfg_data
+  output logic [12:0] cfg_data
 );
 
   logic [7:0]  top_address;
@@ -32,7 +32,7 @@ module ptr_cfg_decoder (
 
   logic [7:0][2:0]  entry_tile;
   logic [7:0][3:0]  entry_address;
-  logic [7:0][31:0] entry_data;
+  logic [7:0][12:0] entry_data;
   logic [7:0][7:0]  entry_tag;
   logic [7:0]       entry_enabled;
   logic [7:0]       entry_due;
@@ -50,10 +50,10 @@ module ptr_cfg_decoder (
   logic             queue_clk;
   logic [2:0]       issue_tile;
   logic [3:0]       issue_address;
-  logic [31:0]      issue_data;
+  logic [12:0]      issue_data;
   logic [7:0]       issued_we;
   logic [3:0]       issued_address;
-  logic [31:0]      issued_data;
+  logic [12:0]      issued_data;
   logic             issued_clk;
   logic             cfg_clk;
 
@@ -157,7 +157,7 @@ module ptr_cfg_decoder (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic [2:0]  above_tile;
     logic [3:0]  above_address;
-    logic [31:0] above_data;
+    logic [12:0] above_data;
     logic [7:0]  above_tag;
     logic        above_enabled;
     logic        above_due;
@@ -185,7 +185,7 @@ module ptr_cfg_decoder (
       if (tile_write && insert_index == 3'(i)) begin
         entry_tile[i] <= word_data[42:40];
         entry_address[i] <= word_data[35:32];
-        entry_data[i] <= word_data[31:0];
+        entry_data[i] <= word_data[12:0];
       end else if (shift_down[i]) begin
         entry_tile[i] <= above_tile;
         entry_address[i] <= above_address;
@@ -235,11 +235,11 @@ module ptr_cfg_decoder (
   always_comb begin
     issue_tile = 3'd0;
     issue_address = 4'd0;
-    issue_data = 32'd0;
+    issue_data = 13'd0;
     for (int i = 0; i < 8; i++) begin
       issue_tile = issue_tile | ({3{oldest[i]}} & entry_tile[i]);
       issue_address = issue_address | ({4{oldest[i]}} & entry_address[i]);
-      issue_data = issue_data | ({32{oldest[i]}} & entry_data[i]);
+      issue_data = issue_data | ({13{oldest[i]}} & entry_data[i]);
     end
   end
 

@@ -59,7 +59,7 @@ module ptr_top (
   logic             tag_pause;
   logic [7:0]       cfg_we;
   logic [3:0]       cfg_address;
-  logic [31:0]      cfg_data;
+  logic [12:0]      cfg_data;
 
   logic             response_pause;
   logic [1:0]       history_read;
@@ -77,7 +77,7 @@ module ptr_top (
   logic [7:0]       tile_in_valid;
   logic [7:0]       tile_cfg_we;
   logic [7:0][3:0]  tile_cfg_address;
-  logic [7:0][31:0] tile_cfg_data;
+  logic [7:0][12:0] tile_cfg_data;
   logic [7:0]       tile_freeze;
   logic [7:0][63:0] tile_out_data;
   logic [7:0]       tile_out_valid;
@@ -190,7 +190,7 @@ module ptr_top (
     logic        cfg_clk;
     logic        cfg_band_we;
     logic [3:0]  cfg_band_address;
-    logic [31:0] cfg_band_data;
+    logic [12:0] cfg_band_data;
     logic        freeze_band;
     logic        out_clk;
     logic [63:0] out_band_data;

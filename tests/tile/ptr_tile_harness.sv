@@ -17,7 +17,10 @@ module ptr_tile_harness #(
   logic        out_valid;
   logic        cfg_we;
   logic [3:0]  cfg_addr;
-  logic [31:0] cfg_data;
+  logic [31:0] cfg_word;
+  logic [12:0] cfg_data;
+
+  assign cfg_data = cfg_word[12:0];
   logic        freeze;
   logic        lock;
   logic [31:0] hist_data;
@@ -90,7 +93,7 @@ module ptr_tile_harness #(
     valid_outputs = 0;
     clk = 1'b0;
     for (int i = 0; i < edges; i++) begin
-      {rst_n, in_valid, cfg_we, freeze, cfg_addr, cfg_data, in_data} = stimulus[i];
+      {rst_n, in_valid, cfg_we, freeze, cfg_addr, cfg_word, in_data} = stimulus[i];
       #5;
       clk = 1'b1;
       #1;
