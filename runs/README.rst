@@ -15,4 +15,9 @@ top_placement          67605c6  top     placement       +74.0      0      -9.2 (
 tile_power_grid        \-       tile    routed          +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
 tile_signoff           \-       tile    sign-off        +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
 tile_handoff           \-       tile    views, scan     n/a        n/a    n/a         n/a       n/a    n/a
+top_clock_tree         \-       top     clock tree      +44.3      0      +10.0 (SS)  n/a       n/a    59.8%, 388 x 198
+top_route              \-       top     routed          +71.9      0      +10.2       0         0      35,517 cells
+top_signoff            \-       top     sign-off        +71.9      0      +10.2       0         0      IR 2.92%, FAIL
+top_signoff            \-       top     sign-off        +40.4      0      +11.3       0         0      IR 1.66%, PASS
+top_handoff            \-       top     flat timing     +21.1      0      +6.1        n/a       n/a    35,120 cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================

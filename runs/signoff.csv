@@ -13,3 +13,17 @@ ptr_tile,setup_slack_ns,0.022731
 ptr_tile,synth_cells,18169
 ptr_tile,timed_endpoints,7618
 ptr_tile,wire_length_um,80551.5
+ptr_top,bench_angle_loop_cycles,12
+ptr_top,bench_symbols_per_cycle,16
+ptr_top,cell_area_um2,3993.05
+ptr_top,core_area_um2,75651.6
+ptr_top,die_area_um2,76913.3
+ptr_top,excepted_endpoints,0
+ptr_top,exceptions,2
+ptr_top,hold_slack_ns,0.011327
+ptr_top,period_ns,0.941
+ptr_top,power_mw,187.632
+ptr_top,setup_slack_ns,0.040386
+ptr_top,synth_cells,10227
+ptr_top,timed_endpoints,21102
+ptr_top,wire_length_um,474092

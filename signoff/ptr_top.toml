@@ -16,9 +16,9 @@ sdc = ["constraints/ptr_top_shift.sdc"]
 
 [[macro]]
 name = "ptr_tile"
-lef = "build/ptr_top/tile_views/ptr_tile.lef"
+lef = "build/ptr_tile/views/ptr_tile.lef"
 gds = "build/ptr_tile/final.gds"
-lib = { slow = "build/ptr_top/tile_views/ptr_tile_slow.lib", typical = "build/ptr_top/tile_views/ptr_tile_typical.lib", fast = "build/ptr_top/tile_views/ptr_tile_fast.lib" }
+lib = { slow = "build/ptr_tile/views/ptr_tile_slow.lib", typical = "build/ptr_tile/views/ptr_tile_typical.lib", fast = "build/ptr_tile/views/ptr_tile_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

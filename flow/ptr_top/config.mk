@@ -15,9 +15,9 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 
 # macros
-# The tile's abstract and timing views are written from the tile's own database. The
-# SRAM macros have a typical view only, which stands in at both corners.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/ptr_top/tile_views
+# The tile's abstract and timing views are its own hand-off views. The SRAM macros have a
+# typical view only, which stands in at both corners.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/ptr_tile/views
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/ptr_tile.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -42,8 +42,8 @@ export TOP_CHANNEL = 11.9
 export TOP_WEST = 42
 export TOP_EAST = 40
 export TOP_CORE_MARGIN = 1.08
-export DIE_AREA = $(shell python3 $(TOP_SCRIPTS)/outline.py die $(TILE_VIEWS)/ptr_tile.lef)
-export CORE_AREA = $(shell python3 $(TOP_SCRIPTS)/outline.py core $(TILE_VIEWS)/ptr_tile.lef)
+export DIE_AREA := $(shell python3 $(TOP_SCRIPTS)/outline.py die $(TILE_VIEWS)/ptr_tile.lef)
+export CORE_AREA := $(shell python3 $(TOP_SCRIPTS)/outline.py core $(TILE_VIEWS)/ptr_tile.lef)
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -76,6 +76,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# One register tree of BUFx12-class buffers from the south pin up the middle column
+# channel. The memories are taken off the clock before the tree is built and hung on it
+# after, each on a buffer of its own, and the tiles' clock pins are balanced by the
+# insertion delay in their timing views. Timing repair runs in the hook, after the
+# constraints are read again, because the port budgets follow the built tree.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_prepare.tcl
+export CTS_ARGS = \
+	-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+	-max_skew 30 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+
+# GDS
+# The tile's layout comes from its own GDS. The memories are abstracts without a layout.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/ptr_tile.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/supply_rc.tcl

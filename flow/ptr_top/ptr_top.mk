@@ -14,36 +14,10 @@ SRAM_LIBS := $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeram_256x128.li
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 # tile views
-# The top sees the tile through an abstract and one timing view a corner, each written in a
-# session of its own from a copy of the tile's latest saved database. The copy follows the
-# database's content and never asks for the tile to be rebuilt, so the tile flow must have
-# run first.
-TILE_VIEWS := $(TOP)/tile_views
-TILE_VIEW_DB ?= $(TILE)/place.odb
-view_corner_slow := SS
-view_corner_typical := TT
-view_corner_fast := FF
-
-$(TOP_STAMPS)/tile_db: FORCE
-	$(call content_stamp,$@,$(TILE_VIEW_DB),)
-
-$(TILE_VIEWS)/ptr_tile.odb: $(TOP_STAMPS)/tile_db
-	mkdir -p $(dir $@)
-	cp $(TILE_VIEW_DB) $@
-
-$(TILE_VIEWS)/ptr_tile_views.sdc: $(TILE_SDC)
-	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-
-$(TILE_VIEWS)/ptr_tile_%.lib: $(TILE_VIEWS)/ptr_tile.odb $(TILE_VIEWS)/ptr_tile_views.sdc flow/ptr_top/tile_timing.tcl
-	VIEW_LIBS='$(call asap7_libs,$(view_corner_$*),$(TILE_VT))' VIEW_DB=$(TILE_VIEWS)/ptr_tile.odb \
-	VIEW_SDC=$(TILE_VIEWS)/ptr_tile_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(call pnr_script,flow/ptr_top/tile_timing.tcl,$(TILE_VIEWS)/$*.log)
-
-$(TILE_VIEWS)/ptr_tile.lef: $(TILE_VIEWS)/ptr_tile.odb flow/ptr_top/tile_abstract.tcl
-	VIEW_DB=$(TILE_VIEWS)/ptr_tile.odb VIEW_LEF=$@ \
-	$(call pnr_script,flow/ptr_top/tile_abstract.tcl,$(TILE_VIEWS)/abstract.log)
+# The top sees the tile through the tile's own hand-off views (make views-tile): its
+# abstract, GDS, netlist, and a timing view and parasitics for each corner.
+TILE_VIEWS := $(TILE)/views
+TOP_TILE_INPUTS := $(addprefix $(TILE_VIEWS)/ptr_tile,.lef .gds .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
 
 TOP_MACRO_LIBS := $(TILE_VIEWS)/ptr_tile_slow.lib $(SRAM_LIBS)
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) \
@@ -52,13 +26,16 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_O
 TOP_FLOW_INPUTS := $(TOP_CONFIG) $(TOP_SDC) tools/tools.mk flow/ptr_top/outline.py \
 	$(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
 
-.PHONY: tile-views synth-top floorplan-top global-place-top place-top early-top check-top-floorplan ci-top top-power-sources
-tile-views: $(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
+.PHONY: synth-top floorplan-top global-place-top place-top cts-top route-top finish-top
+.PHONY: early-top check-top-floorplan ci-top top-power-sources
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP)/floorplan.odb $(TOP)/floorplan.png
 global-place-top: $(TOP)/global_place.odb
-place-top: $(TOP)/place.odb $(TOP)/place.png $(TOP)/place_report.log
-ci-top: tile-views $(TOP)/checks/flow.pass $(TOP)/checks/floorplan.pass $(TOP)/checks/early.pass $(TOP)/equivalence/pass
+place-top: $(TOP)/place.odb $(TOP)/place.png $(TOP)/reports/place.rpt
+cts-top: $(TOP)/cts.odb $(TOP)/reports/cts_clock.rpt $(TOP)/reports/cts.rpt
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.odb $(TOP)/final.png $(TOP)/reports/final_clock.rpt $(TOP)/reports/final.rpt
+ci-top: $(TOP_TILE_INPUTS) $(TOP)/checks/flow.pass $(TOP)/checks/floorplan.pass $(TOP)/checks/early.pass $(TOP)/equivalence/pass
 
 # $(call top_views,stage,flow database,flow constraints,more settings): saves a stage's database, constraints, DEF and netlist
 define top_views
@@ -116,16 +93,66 @@ $(TOP)/place.odb: $(TOP_STAMPS)/place
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call top_views,place,3_place,3_place,VIEW_FUNCTIONAL_NETLIST=$(TOP)/place_functional.v)
 
+# clock tree, with timing repair against it in the hook
+$(TOP_STAMPS)/cts: $(TOP)/place.odb FORCE
+	$(call content_stamp,$@,$(TOP)/place.odb $(TOP_FLOW_INPUTS) flow/ptr_top/cts_prepare.tcl flow/ptr_top/post_cts.tcl,$(DONT_USE))
+
+$(TOP)/cts.odb: $(TOP_STAMPS)/cts
+	$(call top_restore,place,3_place,3_place)
+	$(TOP_FLOW) do-cts
+	$(call top_views,cts,4_cts,4_cts)
+
+# global and detailed routing, with filler cells
+$(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS),$(DONT_USE))
+
+$(TOP)/route.odb: $(TOP_STAMPS)/route
+	$(call top_restore,cts,4_cts,4_cts)
+	$(TOP_FLOW) do-route
+	$(call top_views,route,5_route,5_route)
+
+# final report and GDS, merged with the tile's own
+$(TOP_STAMPS)/finish: $(TOP)/route.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl,$(DONT_USE))
+
+$(TOP)/final.odb: $(TOP_STAMPS)/finish
+	$(call top_restore,route,5_route,5_route)
+	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(call top_views,final,6_final,6_final)
+
+$(TOP)/final.gds: $(TOP)/final.odb ;
+
 # reports and pictures
 # A stage's DEF is written together with its database.
 $(TOP)/%.def: $(TOP)/%.odb ;
 
-$(TOP)/place_report.log: $(TOP)/place.odb flow/scripts/stage_report.tcl
+# $(TOP)/reports/STAGE.rpt: timing at both corners; the tree counts from the clock tree stage on
+$(TOP)/reports/%.rpt: $(TOP)/%.odb flow/scripts/stage_report.tcl
+	mkdir -p $(dir $@)
 	REPORT_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS)' \
 	REPORT_FAST_LIBS='$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS)' \
-	REPORT_DB=$(TOP)/place.odb REPORT_SDC=$(TOP)/place.sdc REPORT_TREE=0 REPORT_PARASITICS=placement \
+	REPORT_DB=$< REPORT_SDC=$(TOP)/$*.sdc \
+	REPORT_TREE=$(if $(filter cts route final,$*),1,0) \
+	REPORT_PARASITICS=$(if $(filter route final,$*),extracted,placement) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(call pnr_script,flow/scripts/stage_report.tcl,$@)
+
+# $(call clock_report,stage,corner,library corner): insertion delay and skew of one corner
+define clock_report
+CLOCK_CORNER=$(2) CLOCK_LIBS='$(call asap7_libs,$(3),$(TOP_VT)) $(TILE_VIEWS)/ptr_tile_$(2).lib $(SRAM_LIBS)' \
+CLOCK_DB=$(TOP)/$(1).odb CLOCK_SDC=$(TOP_SDC) CLOCK_PARASITICS=$(if $(filter route final,$(1)),extracted,placement) \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+$(call pnr_script,flow/ptr_top/clock_report.tcl,$(TOP)/logs/$(1)_clock_$(2).log)
+endef
+
+# $(TOP)/reports/STAGE_clock.rpt: both corners, each in a session of its own, with the committed
+# constraints, because the saved ones name the slow library
+$(TOP)/reports/%_clock.rpt: $(TOP)/%.odb flow/ptr_top/clock_report.tcl
+	mkdir -p $(dir $@)
+	$(call clock_report,$*,slow,SS)
+	$(call clock_report,$*,fast,FF)
+	cat $(TOP)/logs/$*_clock_slow.log $(TOP)/logs/$*_clock_fast.log | grep -v '^read \|^\[\|^generated-by' > $@
 
 $(TOP)/%.png: $(TOP)/%.def flow/ptr_top/picture.tcl
 	IMAGE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(TILE_VIEWS)/ptr_tile.lef' \
@@ -185,3 +212,123 @@ early-top: $(TOP)/checks/early.pass
 # The power grid's feed points for sign-off, written again whenever the grid changes.
 top-power-sources: $(TOP)/floorplan.def
 	python3 flow/ptr_top/power_sources.py $< signoff/ptr_top_power.toml
+
+# hand-off views
+# Each corner's timing view and parasitics come from a session of their own, because with
+# several corners loaded every view gets the slow clock-to-output. The constraints lose
+# set_driving_cell, which would add the port driver's delay to every arc.
+TOP_VIEWS := $(TOP)/views
+top_view_corner_slow := SS
+top_view_corner_typical := TT
+top_view_corner_fast := FF
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/ptr_top,.lef .v .gds _func.sdc _shift.sdc \
+	$(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP)/view_logs/ptr_top_views.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS)/ptr_top_%.lib: $(TOP)/final.odb $(TOP)/view_logs/ptr_top_views.sdc flow/ptr_top/timing_view.tcl
+	mkdir -p $(dir $@)
+	VIEW_LIBS='$(call asap7_libs,$(top_view_corner_$*),$(TOP_VT)) $(TILE_VIEWS)/ptr_tile_$*.lib $(SRAM_LIBS)' \
+	VIEW_DB=$(TOP)/final.odb VIEW_SDC=$(TOP)/view_logs/ptr_top_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_SPEF=$(TOP_VIEWS)/ptr_top_$*.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(call pnr_script,flow/ptr_top/timing_view.tcl,$(TOP)/view_logs/$*.log)
+
+$(TOP_VIEWS)/ptr_top_%.spef: $(TOP_VIEWS)/ptr_top_%.lib ;
+
+$(TOP_VIEWS)/ptr_top.lef: $(TOP)/final.odb flow/scripts/abstract_view.tcl
+	mkdir -p $(dir $@) $(TOP)/view_logs
+	VIEW_DB=$(TOP)/final.odb VIEW_LEF=$@ \
+	$(call pnr_script,flow/scripts/abstract_view.tcl,$(TOP)/view_logs/abstract.log)
+
+$(TOP_VIEWS)/ptr_top.v: $(TOP)/final.odb
+	mkdir -p $(dir $@)
+	cp $(TOP)/final.v $@
+
+$(TOP_VIEWS)/ptr_top.gds: $(TOP)/final.odb
+	mkdir -p $(dir $@)
+	cp $(TOP)/final.gds $@
+
+$(TOP_VIEWS)/ptr_top_%.sdc: constraints/ptr_top_%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# flat timing
+# Both levels' final netlists are linked into one design, the tile's parasitics are read
+# under each of its eight instances, and each mode is timed at SS and FF with the sign-off
+# constraints, a session each. Any negative slack or unannotated net fails.
+FLAT := $(TOP)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_VIEWS)/ptr_top.v
+FLAT_TILE_NETLIST ?= $(TILE_VIEWS)/ptr_tile.v
+FLAT_TILE_SPEF_DIR ?= $(TILE_VIEWS)
+
+# $(call flat_timing,mode,corner,library corner)
+define flat_timing
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ptr_top_$(1).sdc \
+FLAT_LIBS='$(call asap7_libs,$(3),$(TOP_VT)) $(SRAM_LIBS)' \
+FLAT_NETLISTS='$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)' \
+FLAT_TOP_SPEF=$(TOP_VIEWS)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/ptr_tile_$(2).spef \
+$(call pnr_script,flow/ptr_top/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
+grep '^flat timing' $(FLAT)/$(1)_$(2).log
+endef
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/pass
+
+$(FLAT)/pass: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl \
+		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
+	mkdir -p $(FLAT)
+	rm -f $@
+	$(call flat_timing,func,slow,SS)
+	$(call flat_timing,func,fast,FF)
+	$(call flat_timing,shift,slow,SS)
+	$(call flat_timing,shift,fast,FF)
+	touch $@
+
+# scan shift simulation
+# Every chain is traced through the top's netlist and through the tile's for its length
+# and inversions, then a random pattern is shifted through all 37 chains at the shift
+# period and read back. The cell models are the tile's run-time copies.
+TOP_SCAN := $(TOP)/scan_sim
+TOP_SCAN_NETLIST ?= $(TOP)/final.v
+
+.PHONY: scan-sim-top
+scan-sim-top: $(TOP_SCAN)/pass
+
+$(TOP_SCAN)/pass: $(TOP_SCAN_NETLIST) $(TILE_VIEWS)/ptr_tile.v $(TILE)/scan_sim/cells.v \
+		tb/ptr_top_scan_tb.sv flow/ptr_top/scan_trace.py flow/scripts/scan_chains.py
+	mkdir -p $(TOP_SCAN)
+	rm -f $@
+	python3 flow/ptr_top/scan_trace.py $(TOP_SCAN_NETLIST) $(TILE_VIEWS)/ptr_tile.v \
+		--chains 37 --max-length 1000 --plusargs $(TOP_SCAN)/chains.args
+	$(call simulate,ptr_top_scan_tb,-nospecify --seed 1 $(TILE)/scan_sim/cells.v rtl/models/fakeregfile_128x64.v \
+		rtl/models/fakeram_256x128.v $(TILE_VIEWS)/ptr_tile.v $(TOP_SCAN_NETLIST) tb/ptr_top_scan_tb.sv,$$(cat $(TOP_SCAN)/chains.args) +period_ns=5,$(TOP_SCAN)/shift.log)
+	grep -A1 'bits read back' $(TOP_SCAN)/shift.log
+	grep -q '^SCAN SHIFT PASS' $(TOP_SCAN)/shift.log
+	touch $@
+
+# threshold voltage mix of the routed top
+.PHONY: vt-mix-top
+vt-mix-top: $(TOP)/final.odb
+	python3 flow/scripts/vt_mix.py $(TOP)/final.v --slvt-max 35 --rvt-min 30
+
+# picture of the routed top for the run records, cut to 1,000 pixels and 64 colours
+.PHONY: top-picture
+top-picture: runs/images/ptr_top.png
+
+runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
+	mkdir -p $(TOP)/images
+	IMAGE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(TILE_VIEWS)/ptr_tile.lef' \
+	IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$(abspath $(TOP)/images/final.png) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/save_image.tcl > $(TOP)/logs/final_image.log 2>&1 || { tail -20 $(TOP)/logs/final_image.log; exit 1; }
+	convert $(TOP)/images/final.png -resize 1000x -colors 64 PNG8:$@
+
+# whole sign-off of the top, after the project's own checks; its levels check reads the
+# tile's run in $(BUILD)/signoff/ptr_tile
+.PHONY: signoff-top
+signoff-top: scan-sim-top vt-mix-top views-top flat-timing
+	signoff run signoff/ptr_top.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_top

@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+
+# ungated nets of the register tree
+# They are walked from the clock port through the tree's buffers. A leaf drives scan
+# flop clock pins, and its driver's place stands for the net.
+set parent [dict create]
+set leaves {}
+set queue [list [$block findNet clk]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set flops 0
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![$pin isInputSignal]} continue
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $parent [$output getName]]} {
+        dict set parent [$output getName] $net
+        lappend queue $output
+      }
+    } elseif {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  if {$flops > 0 && [dict exists $parent [$net getName]]} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend leaves [list $net {*}[lrange [$pin getAvgXY] 1 2]]
+      }
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 932 "the clock tree has no ungated leaf nets"
+}
+
+# memories onto the tree
+# Each memory gets a buffer of its own, fed from the net two levels above its nearest
+# leaf, so it is clocked about one buffer delay before the registers around it. That
+# gives its inputs most of their 50 ps of hold without hold buffers, costs the write paths
+# as much setup, and leaves the leaf nets and their registers as the tree builder made them.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set memories [dict create]
+foreach pin $::memory_clock_pins {
+  dict lappend memories [[$pin getInst] getName] $pin
+}
+dict for {name pins} $memories {
+  lassign [[lindex $pins 0] getAvgXY] - x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $net
+      set nearest $distance
+    }
+  }
+  set source $best
+  for {set level 0} {$level < 2 && [dict exists $parent [$source getName]]} {incr level} {
+    set source [dict get $parent [$source getName]]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  utl::info FLW 933 "$name on [$buffer getName], fed from [$source getName]"
+}
+global_connect
+detailed_placement
+
+# The port budgets count from the mean clock arrival of the built tree, so the
+# constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair against the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
