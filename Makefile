@@ -323,20 +323,27 @@ $(TILE_SCAN)/pass: $(TILE)/final.odb $(TILE_SCAN)/cells.v tb/ptr_tile_scan_tb.sv
 signoff-tile: scan-sim-tile vt-mix-tile views-tile
 	signoff run signoff/ptr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_tile
 
+# sign-off of every level
+# Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
+# simulation, scan shift, Vt mix, flat timing) and the whole sign-off, tile before top,
+# because the top's levels check needs the tile's own passing run.
+.PHONY: signoff
+signoff: four-state signoff-tile signoff-top
+
 # continuous integration
-# Function checks at both levels (mutants included), the model's own tests, the tile's
-# flow through global placement with its equivalence proof, the early sign-off and the
-# floorplan checks of both levels.
+# Function checks at both levels (coverage and mutants included), the four-state
+# simulation, the model's own tests, the tile's flow through global placement with its
+# equivalence proof, the early sign-off and the floorplan checks of both levels.
 CI_JOBS ?= 7
 
 .PHONY: ci model-test function-tile function-top
-ci: model-test function-tile function-top ci-tile early-tile check-tile-floorplan ci-top
+ci: model-test four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top
 
 model-test:
 	python3 -m pytest -q tests/model
 
 function-tile:
-	signoff run signoff/ptr_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_tile
+	signoff run signoff/ptr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_tile
 
 function-top:
-	signoff run signoff/ptr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
+	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
