@@ -12,12 +12,17 @@ first_synthesis        4592562  tile    synthesis       n/a        n/a    n/a   
 tile_placement         bf9d042  tile    placement       +36.7      0      +5.1 (SS)   n/a       n/a    62.9%, 67 x 67 um
 tile_placement         bf9d042  tile    routed          +27.1      0      +11.2       0         0      64%, 67 x 67 um
 top_placement          67605c6  top     placement       +74.0      0      -9.2 (SS)   n/a       n/a    58.6%, 388 x 198 um
-tile_power_grid        \-       tile    routed          +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
-tile_signoff           \-       tile    sign-off        +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
-tile_handoff           \-       tile    views, scan     n/a        n/a    n/a         n/a       n/a    n/a
-top_clock_tree         \-       top     clock tree      +44.3      0      +10.0 (SS)  n/a       n/a    59.8%, 388 x 198
-top_route              \-       top     routed          +71.9      0      +10.2       0         0      35,517 cells
-top_signoff            \-       top     sign-off        +71.9      0      +10.2       0         0      IR 2.92%, FAIL
-top_signoff            \-       top     sign-off        +40.4      0      +11.3       0         0      IR 1.66%, PASS
-top_handoff            \-       top     flat timing     +21.1      0      +6.1        n/a       n/a    35,120 cells
+tile_power_grid        084d70f  tile    routed          +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
+tile_signoff           084d70f  tile    sign-off        +22.7      0      +9.9        0         0      64.2%, 67 x 67 um
+tile_handoff           084d70f  tile    views, scan     n/a        n/a    n/a         n/a       n/a    n/a
+tile_signoff           544c59e  tile    sign-off        +30.1      0      +9.7        0         0      SIGNOFF PASS
+top_clock_tree         e62fe0a  top     clock tree      +44.3      0      +10.0 (SS)  n/a       n/a    59.8%, 388 x 198
+top_route              e62fe0a  top     routed          +71.9      0      +10.2       0         0      35,517 cells
+top_signoff            e62fe0a  top     sign-off        +71.9      0      +10.2       0         0      IR 2.92%, FAIL
+top_signoff            e62fe0a  top     sign-off        +40.4      0      +11.3       0         0      IR 1.66%, PASS
+top_handoff            e62fe0a  top     flat timing     +21.1      0      +6.1        n/a       n/a    35,120 cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
+
+The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the
+configuration bus of the tiles was narrowed; every later top row is on the RTL of 544c59e.
+The top's flow scripts of these runs landed in e62fe0a.

@@ -43,3 +43,23 @@ The DRC deck ran on 36 of the 49 windows of 10 um, and counted 16,709 markers in
 stock blocks break too, mostly via enclosure rules of the grid's via stacks (V4.M5.AUX.2,
 V5.M6.AUX.2, V2.M3.AUX.2). These are not judged, and their number grew with the number of M5
 straps (12,807 with the stock grid). The rest of the die's windows were not checked.
+
+Sign-off on the frozen RTL
+--------------------------
+
+The structure miss was cleared in the RTL: the tile's ``cfg_data`` port and the top's
+configuration path now carry the 13 data bits that the tile registers use (commit 544c59e).
+The tile was rebuilt from that RTL to GDS and ``make signoff-tile`` gave SIGNOFF PASS with 27
+checks passing and the rest not applicable.
+
+================================  ==============================
+figure                            commit 544c59e
+================================  ==============================
+setup, func SS                    +30.1 ps (stage 9, ``phi_weighted``)
+hold, func FF                     +9.7 ps
+static drop, VDD / VSS            0.32% / 0.37% (limit 1%)
+power, workload at TT             9.88 mW (leakage 0.054 mW)
+coverage, lines / branches        100% / 98.4%
+mutants, all / control            30 of 30 / 19 of 20
+synthesized / placed cells        18,214 / 19,842
+================================  ==============================

@@ -7,7 +7,7 @@ recovery. It runs on one clock at 1.0625 GHz (941 ps) in ASAP7. The top (`ptr_to
 hardened tracker tiles (`ptr_tile`), eight deskew buffers and two history memories, and
 carries configuration and history reads in band on its 512-bit streams.
 
-![ptr_top after placement: eight tiles in two rows, deskew memories at the west edge, history memories at the east](runs/images/ptr_top_place.png)
+![ptr_top routed: eight tiles in two rows, deskew memories at the west edge, history memories at the east](runs/images/ptr_top.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes are
@@ -16,37 +16,55 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Targets and results
 
 Figures name the commit of the sources and the run record (`runs/records/`) that gave them.
-Nothing here is signed off yet.
+Both levels give SIGNOFF PASS on the RTL frozen at commit 544c59e (records tile_signoff and
+top_signoff).
 
 | target | limit | measured | commit, run |
 | --- | --- | --- | --- |
-| throughput | 16 symbols a cycle | 16 | 61c4357, sign-off bench, workload run |
-| angle loop | at most 13 cycles | 12 | 61c4357, sign-off bench, loop run |
-| clock, tile | 941 ps at SS, 5% OCV | routed: setup +27.1 ps SS, hold +11.2 ps FF | bf9d042, tile_placement |
-| clock, top | 941 ps at SS, 5% OCV | placed: setup +74.0 ps SS (ideal clock) | 67605c6, top_placement |
-| tile size | about 26,000 cells | 18,169 synthesized, 19,689 routed (GRAD_LANES 2) | bf9d042, first_synthesis |
-| top size | about 12,000 cells synthesized | 11,316 synthesized, 21,248 placed | 67605c6, top_placement |
+| throughput | 16 symbols a cycle | 16 | 544c59e, top_signoff (bench, workload run) |
+| angle loop | at most 13 cycles | 12 | 544c59e, top_signoff (bench, loop run) |
+| clock, tile | 941 ps at SS with 5% OCV, hold at SS and FF | setup +30.1 ps SS, hold +9.7 ps FF | 544c59e, tile_signoff |
+| clock, top | 941 ps at SS with 5% OCV, hold at SS and FF | setup +40.4 ps SS, hold +11.3 ps FF | e62fe0a, top_signoff |
+| flat timing of the top with all tiles | no negative slack, both modes, SS and FF | setup +21.1 ps, hold +6.1 ps | e62fe0a, top_handoff |
+| static IR drop, tile | 1% per rail (feeds at the M7 crossings) | 0.32% VDD, 0.37% VSS | 544c59e, tile_signoff |
+| static IR drop, top | 2% per rail (M9 feeds 20 um apart) | 1.66% VDD, 1.41% VSS | e62fe0a, top_signoff |
+| Vt mix, tile | SLVT at most 35%, RVT at least 30% | SLVT 28.6%, RVT 43.2% | 544c59e, tile_signoff (make signoff-tile) |
+| Vt mix, top | SLVT at most 35%, RVT at least 30% | SLVT 8.1%, RVT 82.9% | e62fe0a, top_signoff |
+| tile size | about 26,000 cells | 18,214 synthesized, 19,842 placed (GRAD_LANES 2) | 544c59e, first_synthesis, tile_signoff |
+| top size | about 12,000 cells synthesized | 10,227 synthesized, 35,120 placed | e62fe0a, top_signoff |
 | tile outline | rectangle, aspect 1:1 to 1.5:1, 60% start | 67.0 x 67.0 um, 60.8% start | bf9d042, tile_placement |
 | top outline | rectangle 2:1, channels at most 12 um | 388.0 x 198.2 um, channels 11.9 um | 67605c6, top_placement |
-| static IR drop | 1% tile, 2% top | not measured yet | open |
-| Vt mix | SLVT at most 35%, RVT at least 30% | tile routed: SLVT 29.5%, RVT 42.7% | bf9d042, tile_placement |
-| scan chains | about 1,000 flops at most | tile 461 to 462, top 899 to 900 | 67605c6, top_placement |
+| scan chains | about 1,000 flops at most | tile 461 and 462, top 830 and 831 | e62fe0a, top_handoff |
+| power, workload at TT | (estimate; typical-only memory views) | tile 9.88 mW, top 187.6 mW | 544c59e / e62fe0a, sign-off runs |
 
 ## State
 
-Closed: the specification and review table, the reference model, the RTL of both levels, the
-testbench (nine runs, bit-exact against the model), coverage and the mutant bars of the top's
-sign-off run, the tile's flow to GDS with sign-off's timing, placement, routing and deck
-checks passing, and the top placed at 941 ps.
+RTL freeze is declared at commit 544c59e (`runs/records/rtl_freeze.rst`); later RTL changes
+need a reason from a report, a review or a failing test.
 
-Open: the top's clock tree, routing and GDS, the whole sign-off run of each level, static IR
-drop, flat timing across the hierarchy, the scan shift simulation, and the leakage-recovery
-ECO. Items that sign-off still fails are listed in `signoff/pending`.
+Closed: the specification, interface and review table; the reference model; the RTL of both
+levels; the testbench (ten runs, bit-exact against the model) with coverage and mutants; the
+tile and the top from RTL to GDS, each with a whole sign-off run that gives SIGNOFF PASS;
+flat timing across the hierarchy, the scan shift simulation of all 37 chains, the four-state
+simulation and the Vt mix, each from the project's own scripts.
+
+Open:
+- The leakage-recovery ECO of both levels and its sign-off.
+- The top's placed cell count (35,120) is twice the plan's estimate of about 18,000. About
+  7,400 are repeaters on the band wires and 7,700 hold buffers, mostly at memory inputs, input
+  capture registers and band registers.
+- The tile is smaller than the planned size: 18,214 cells synthesized at the larger of the
+  two allowed gradient-lane counts, against about 26,000. No logic was added to reach it.
+- Figures for memory paths, power and IR drop rest on the memories' typical-only abstract
+  views and are estimates. ASAP7 has one set of extraction rules, so the slow and fast
+  corners share their parasitics.
 
 ## Build and test
 
-The test command is `make ci`; `.ci/run` installs what it uses and runs it. `make
-finish-tile` takes the tile from RTL to GDS, and `make place-top` the top to placement.
+The test command is `make ci`; `.ci/run` installs what it uses and runs it. `make signoff`
+rebuilds both levels from the sources to GDS and runs the four-state simulation, the scan
+shift simulations, the Vt-mix checks, flat timing and the whole sign-off of each level.
+`make finish-tile` and `make finish-top` stop at the GDS.
 
 Required tools: the installed `signoff` command, which is the project's sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools listed with their versions in
