@@ -347,3 +347,4 @@ function-tile:
 
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
+include flow/eco/eco.mk

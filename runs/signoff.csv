@@ -13,6 +13,20 @@ ptr_tile,setup_slack_ns,0.022731
 ptr_tile,synth_cells,18169
 ptr_tile,timed_endpoints,7618
 ptr_tile,wire_length_um,80551.5
+ptr_tile_eco,bench_angle_loop_cycles,12
+ptr_tile_eco,bench_symbols_per_cycle,16
+ptr_tile_eco,cell_area_um2,2692.5
+ptr_tile_eco,core_area_um2,4213.04
+ptr_tile_eco,die_area_um2,4495.97
+ptr_tile_eco,excepted_endpoints,0
+ptr_tile_eco,exceptions,2
+ptr_tile_eco,hold_slack_ns,0.009744
+ptr_tile_eco,period_ns,0.941
+ptr_tile_eco,power_mw,9.64224
+ptr_tile_eco,setup_slack_ns,0.008802
+ptr_tile_eco,synth_cells,18214
+ptr_tile_eco,timed_endpoints,7618
+ptr_tile_eco,wire_length_um,79927.8
 ptr_top,bench_angle_loop_cycles,12
 ptr_top,bench_symbols_per_cycle,16
 ptr_top,cell_area_um2,3993.05
@@ -27,3 +41,17 @@ ptr_top,setup_slack_ns,0.040386
 ptr_top,synth_cells,10227
 ptr_top,timed_endpoints,21102
 ptr_top,wire_length_um,474092
+ptr_top_eco,bench_angle_loop_cycles,12
+ptr_top_eco,bench_symbols_per_cycle,16
+ptr_top_eco,cell_area_um2,3993.05
+ptr_top_eco,core_area_um2,75651.6
+ptr_top_eco,die_area_um2,76913.3
+ptr_top_eco,excepted_endpoints,0
+ptr_top_eco,exceptions,2
+ptr_top_eco,hold_slack_ns,0.011648
+ptr_top_eco,period_ns,0.941
+ptr_top_eco,power_mw,185.532
+ptr_top_eco,setup_slack_ns,0.012982
+ptr_top_eco,synth_cells,10227
+ptr_top_eco,timed_endpoints,21102
+ptr_top_eco,wire_length_um,474092

@@ -1,0 +1,47 @@
+include = ["signoff/ptr_tile.limits.toml", "signoff/ptr_tile_power.toml"]
+design = "designs/ptr_tile.json"
+
+[files]
+synth = "build/ptr_tile/synth/ptr_tile.v"
+def = "build/ptr_tile/eco/eco.def"
+gds = "build/ptr_tile/eco/eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptr_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into chains in layout, and the RTL ties scan_out low"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 20.0
+
+# The leakage-recovery ECO only swaps masters between threshold voltages of one footprint,
+# so the closed layout's logic, places, tree and every signal wire must stay as they are.
+[frozen]
+start = "build/ptr_tile/final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+reason = "a threshold-voltage swap changes no placement or metal"
+
+# 0.7 times the closed tile's 0.0543 mW at TT
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0379

@@ -1,0 +1,51 @@
+include = ["signoff/ptr_top.limits.toml", "signoff/ptr_top_power.toml"]
+design = "designs/ptr_top.json"
+
+[files]
+synth = "build/ptr_top/synth/ptr_top.v"
+def = "build/ptr_top/eco/eco.def"
+gds = "build/ptr_top/eco/eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptr_top_shift.sdc"]
+
+# The tiles are the ECO tile, judged by its own configuration. Its abstract is the closed
+# tile's and its timing views come from the ECO database.
+[[macro]]
+name = "ptr_tile"
+lef = "build/ptr_tile/eco/views/ptr_tile.lef"
+gds = "build/ptr_tile/eco/eco.gds"
+lib = { slow = "build/ptr_tile/eco/views/ptr_tile_slow.lib", typical = "build/ptr_tile/eco/views/ptr_tile_typical.lib", fast = "build/ptr_tile/eco/views/ptr_tile_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after the first placement, and the tiles' chains pass through"
+
+# The leakage-recovery ECO only swaps masters between threshold voltages of one footprint,
+# so the closed layout's logic, places, tree and every signal wire must stay as they are.
+[frozen]
+start = "build/ptr_top/final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "a threshold-voltage swap changes no placement or metal"
+
+# The SRAM models' 1.29 mW of leakage is fixed, so the figure can fall only by the top's
+# own cells (about 0.04 mW before the ECO). The bound is the ECO session's TT result.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.30
