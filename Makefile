@@ -326,9 +326,10 @@ signoff-tile: scan-sim-tile vt-mix-tile views-tile
 # sign-off of every level
 # Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
 # simulation, scan shift, Vt mix, flat timing) and the whole sign-off, tile before top,
-# because the top's levels check needs the tile's own passing run.
+# because the top's levels check needs the tile's own passing run; then the leakage ECO
+# of both levels and its sign-off, in the same order.
 .PHONY: signoff
-signoff: four-state signoff-tile signoff-top
+signoff: four-state signoff-tile signoff-top signoff-eco
 
 # continuous integration
 # Function checks at both levels (coverage and mutants included), the four-state

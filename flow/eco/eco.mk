@@ -98,3 +98,11 @@ $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
 	$(call eco_views,$(call top_eco_libs,SS,slow),$(TOP_ECO))
 	$(call eco_gds,$(TOP_ECO_FLOW),ptr_top,$(TOP_ECO))
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
+
+# sign-off of the ECO databases, tile before top
+.PHONY: signoff-eco
+signoff-eco: eco-tile eco-views-tile eco-top
+	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
+	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
+	signoff run signoff/ptr_tile_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_tile_eco
+	signoff run signoff/ptr_top_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_top_eco
