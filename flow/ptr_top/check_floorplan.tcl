@@ -216,13 +216,18 @@ foreach net {VDD VSS} {
 
 # scan chains
 # The tiles' chains pass straight through from port to tile pin. The top's own chains run
-# from the free scan_in ports through scan flops (SI to QN, buffers allowed) to scan_out.
+# from the free scan_in ports through scan flops (SI to QN) to scan_out. Buffers, delay
+# cells and inverters may stand between them; the shift simulation checks the polarity.
+proc repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc sink_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[repeater $inst]} {
         lappend found {*}[sink_pins [[$inst findITerm Y] getNet]]
       } else {
         lappend found $iterm
@@ -232,21 +237,24 @@ proc sink_pins {net} {
   return $found
 }
 
-proc driven_port {net} {
+proc driven_ports {net} {
+  set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
-      return [$bterm getName]
+      lappend found [$bterm getName]
     }
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set port [driven_port [[[$iterm getInst] findITerm Y] getNet]]
-      if {$port ne ""} {
-        return $port
-      }
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+      lappend found {*}[driven_ports [[[$iterm getInst] findITerm Y] getNet]]
     }
   }
-  return ""
+  return $found
+}
+
+# the scan output among the ports that a net reaches, if any
+proc scan_port {net} {
+  return [lsearch -inline -glob [driven_ports $net] scan_out*]
 }
 
 set chained {}
@@ -265,7 +273,7 @@ for {set index 0} {$index < 37} {incr index} {
     if {$sinks ne [list $want]} {
       fail "scan_in\[$index\] reaches $sinks, not $want"
     }
-    set port [driven_port [[$tile findITerm "scan_out\[[expr {$index % 4}]\]"] getNet]]
+    set port [scan_port [[$tile findITerm "scan_out\[[expr {$index % 4}]\]"] getNet]]
     if {$port ne "scan_out\[$index\]"} {
       fail "[$tile getName]/scan_out\[[expr {$index % 4}]\] reaches '$port', not scan_out\[$index\]"
     }
@@ -286,7 +294,7 @@ for {set index 0} {$index < 37} {incr index} {
     dict set chained [$flop getName] $index
     incr length
     set net [[$flop findITerm QN] getNet]
-    set port [driven_port $net]
+    set port [scan_port $net]
     if {$port ne ""} {
       if {$port ne "scan_out\[$index\]"} {
         fail "chain $index ends at $port"

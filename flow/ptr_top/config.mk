@@ -67,6 +67,8 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 2
 
 # placement
+# The hook holds the router's own setting that stops repairs against crosstalk.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/top_global_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/release_strips.tcl
 export PLACE_DENSITY = 0.60

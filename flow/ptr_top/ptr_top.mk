@@ -20,9 +20,16 @@ TILE_VIEWS := $(TILE)/views
 TOP_TILE_INPUTS := $(addprefix $(TILE_VIEWS)/ptr_tile,.lef .gds .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
 
 TOP_MACRO_LIBS := $(TILE_VIEWS)/ptr_tile_slow.lib $(SRAM_LIBS)
-TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) \
+# From the clock tree on, hold repair may use the HB delay cells, which the kit's list of
+# small cells otherwise bars. Earlier stages keep the common list, so that no delay cell
+# becomes a port buffer.
+TOP_HOLD_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) A*xp*_ASAP7* HA*xp*_ASAP7* \
+	INVxp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-	TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(DONT_USE)'
+	TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(1)'
+TOP_FLOW = $(call top_flow,$(DONT_USE))
+TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
 TOP_FLOW_INPUTS := $(TOP_CONFIG) $(TOP_SDC) tools/tools.mk flow/ptr_top/outline.py \
 	$(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
 
@@ -76,7 +83,7 @@ $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # global placement: first placement, scan stitch, pins, timing-driven placement
 $(TOP_STAMPS)/global_place: $(TOP)/floorplan.odb FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/release_strips.tcl,$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/release_strips.tcl tools/top_global_place.tcl,$(DONT_USE))
 
 $(TOP)/global_place.odb: $(TOP_STAMPS)/global_place
 	$(call top_restore,floorplan,2_floorplan,2_floorplan)
@@ -95,29 +102,29 @@ $(TOP)/place.odb: $(TOP_STAMPS)/place
 
 # clock tree, with timing repair against it in the hook
 $(TOP_STAMPS)/cts: $(TOP)/place.odb FORCE
-	$(call content_stamp,$@,$(TOP)/place.odb $(TOP_FLOW_INPUTS) flow/ptr_top/cts_prepare.tcl flow/ptr_top/post_cts.tcl,$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/place.odb $(TOP_FLOW_INPUTS) flow/ptr_top/cts_prepare.tcl flow/ptr_top/post_cts.tcl,$(TOP_HOLD_DONT_USE))
 
 $(TOP)/cts.odb: $(TOP_STAMPS)/cts
 	$(call top_restore,place,3_place,3_place)
-	$(TOP_FLOW) do-cts
+	$(TOP_HOLD_FLOW) do-cts
 	$(call top_views,cts,4_cts,4_cts)
 
 # global and detailed routing, with filler cells
 $(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS),$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS),$(TOP_HOLD_DONT_USE))
 
 $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_restore,cts,4_cts,4_cts)
-	$(TOP_FLOW) do-route
+	$(TOP_HOLD_FLOW) do-route
 	$(call top_views,route,5_route,5_route)
 
 # final report and GDS, merged with the tile's own
 $(TOP_STAMPS)/finish: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl,$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl,$(TOP_HOLD_DONT_USE))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish
 	$(call top_restore,route,5_route,5_route)
-	$(TOP_FLOW) do-finish do-gds
+	$(TOP_HOLD_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	$(call top_views,final,6_final,6_final)
 

@@ -5,7 +5,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def read_netlist(path):
