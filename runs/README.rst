@@ -21,8 +21,9 @@ top_route              e62fe0a  top     routed          +71.9      0      +10.2 
 top_signoff            e62fe0a  top     sign-off        +71.9      0      +10.2       0         0      IR 2.92%, FAIL
 top_signoff            e62fe0a  top     sign-off        +40.4      0      +11.3       0         0      IR 1.66%, PASS
 top_handoff            e62fe0a  top     flat timing     +21.1      0      +6.1        n/a       n/a    35,120 cells
-leakage_eco            -        tile    ECO sign-off    +8.8       0      +9.7        0         0      SIGNOFF PASS
-leakage_eco            -        top     ECO sign-off    +13.0      0      +11.6       0         0      SIGNOFF PASS
+leakage_eco            7352077  tile    ECO sign-off    +8.8       0      +9.7        0         0      SIGNOFF PASS
+top_buffers            f8c3451  top     sign-off        +43.4      0      +9.0        0         0      20,405 cells, PASS
+leakage_eco            f8c3451  top     ECO sign-off    +13.5      0      +9.0        0         0      SIGNOFF PASS
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

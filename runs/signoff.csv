@@ -43,15 +43,15 @@ ptr_top,timed_endpoints,21102
 ptr_top,wire_length_um,445230
 ptr_top_eco,bench_angle_loop_cycles,12
 ptr_top_eco,bench_symbols_per_cycle,16
-ptr_top_eco,cell_area_um2,3993.05
+ptr_top_eco,cell_area_um2,2675.71
 ptr_top_eco,core_area_um2,75651.6
 ptr_top_eco,die_area_um2,76913.3
 ptr_top_eco,excepted_endpoints,0
 ptr_top_eco,exceptions,2
-ptr_top_eco,hold_slack_ns,0.011648
+ptr_top_eco,hold_slack_ns,0.009006
 ptr_top_eco,period_ns,0.941
-ptr_top_eco,power_mw,185.532
-ptr_top_eco,setup_slack_ns,0.012982
+ptr_top_eco,power_mw,180.143
+ptr_top_eco,setup_slack_ns,0.013458
 ptr_top_eco,synth_cells,10227
 ptr_top_eco,timed_endpoints,21102
-ptr_top_eco,wire_length_um,474092
+ptr_top_eco,wire_length_um,445230

@@ -66,37 +66,39 @@ source through buffers, inverters and clock gates to the registers and macros (1
 the tile). The tile's result did not change with it: the ECO DEF and netlist came out byte for
 byte the same, and only the timestamps inside the GDS differ, so the signed-off GDS was kept.
 
-Of 5,558 candidate cells of the top, 5,516 were moved. The tiles are read through the ECO
-tile's views, and the top's GDS merges the ECO tile's GDS. The sign-off run
+The top was then rebuilt without the router's crosstalk repeaters and with delay cells for
+hold (commit f8c3451, ``runs/records/top_buffers.rst``), which left it with far fewer
+low-threshold cells, and the ECO was run again on that database. Of 1,108 candidate cells,
+1,093 were moved and 33 swaps reverted. The tiles are read through the ECO tile's views, and
+the top's GDS merges the ECO tile's GDS. The sign-off run
 (``signoff run signoff/ptr_top_eco.toml -j 8 --record``) ended::
 
-    PASS  frozen       20 of 20 items passed, 116 s
-    PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS ptr_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-with ``cells_resized`` 5,516 and no cell added, removed or moved and no net rerouted.
+with ``cells_resized`` 1,093 and no cell added, removed or moved and no net rerouted.
 
 =============================  ===================  ===================
 figure                         closed database      ECO database
 =============================  ===================  ===================
-leakage, TT (sign-off)         1.332 mW             1.295 mW (-2.8%)
-leakage, TT (ECO session)      1.330 mW             1.294 mW
-total power, TT                187.6 mW             185.5 mW
-SLVT, LVT, RVT                 8.1%, 9.0%, 82.9%    0.1%, 1.4%, 98.6%
-setup, func SS                 +40.4 ps             +13.0 ps
-setup, func FF                 +171.3 ps            +159.6 ps
-hold, func SS                  +37.8 ps             +37.8 ps
-hold, func and shift FF        +11.3 ps             +11.6 ps
-static IR drop                 1.66%                1.66%
+leakage, TT (sign-off)         1.294 mW             1.292 mW
+leakage, TT (ECO session)      1.293 mW             1.292 mW
+total power, TT                182.0 mW             180.1 mW
+SLVT, LVT, RVT                 0.8%, 6.6%, 92.6%    0.1%, 2.0%, 97.9%
+setup, func SS                 +43.4 ps             +13.5 ps
+hold, func SS                  not recorded         +23.7 ps
+hold, func and shift FF        +9.0 ps              +9.0 ps
 =============================  ===================  ===================
 
 Of the top's figure, 1.289 mW is the leakage of the SRAM models' Liberty views, which the ECO
 cannot change, and it rests on their typical-only views, so the top's leakage is an
-estimate. The top's own cells fell from about 0.041 to 0.0055 mW. The top's goal is
-therefore the ECO session's result rounded up (1.30 mW), not 0.7 times the closed figure.
-The tiles' leakage is not in the top's figure, because the tile's timing views carry none.
-With eight tiles added, the block's TT leakage falls from 1.766 to 1.533 mW (-13%).
+estimate. The top's own cells were already almost all RVT after the rebuild, so the ECO
+takes off only a few microwatts there. The top's goal is the ECO session's result rounded
+up (1.30 mW), not 0.7 times the closed figure. The tiles' leakage is not in the top's
+figure, because the tile's timing views carry none. With the eight ECO tiles, the block's TT
+leakage is about 1.53 mW against 1.73 mW with the closed tiles.
+
+On the first top, with 35,120 cells, the same ECO moved 5,516 of 5,558 candidates and took
+the top's own leakage from about 0.041 to 0.0055 mW; that database is no longer built.
 
 Not run
 -------
