@@ -26,6 +26,15 @@ asap7_libs = $(foreach vt,$(2), \
 	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
+# The same for timing in the sign-off modes, with run-time copies of the sequential cells
+# whose clock gates pass the clock while scan_en is held at 1.
+TIMING_LIB := $(BUILD)/liberty
+timing_libs = $(subst $(ASAP7_LIB)/asap7sc7p5t_SEQ,$(TIMING_LIB)/asap7sc7p5t_SEQ,$(call asap7_libs,$(1),$(2)))
+
+$(TIMING_LIB)/asap7sc7p5t_SEQ_%.lib: $(ASAP7_LIB)/asap7sc7p5t_SEQ_%.lib flow/scripts/icg_liberty.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/icg_liberty.py $< $@
+
 # Cells barred in synthesis and in every repair. Plain flops must have a scan twin, scan
 # flops and clock gates come only from the scan swap and the RTL, and the smallest cells
 # (xp, x1p) are left out for pin access, as the kit's flow does.
@@ -147,12 +156,13 @@ $(TILE)/route.odb: $(TILE_STAMPS)/route
 
 # fill, final report and GDS
 $(TILE_STAMPS)/finish: $(TILE)/route.odb FORCE
-	$(call content_stamp,$@,$(TILE)/route.odb $(TILE_FLOW_INPUTS),$(TILE_FLOW) $(value tile_views))
+	$(call content_stamp,$@,$(TILE)/route.odb $(TILE_FLOW_INPUTS) flow/scripts/gds_clear_dates.py,$(TILE_FLOW) $(value tile_views))
 
 $(TILE)/final.odb: $(TILE_STAMPS)/finish
 	$(call tile_restore,route,5_route,5_route)
 	$(TILE_FLOW) do-finish do-gds
 	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+	python3 flow/scripts/gds_clear_dates.py $(TILE)/final.gds
 	$(call tile_views,final,6_final,6_final)
 
 -include flow/ptr_top/ptr_top.mk
@@ -310,13 +320,19 @@ $(TILE_SCAN)/cells.v: flow/scripts/cell_models.py
 	mkdir -p $(dir $@)
 	python3 flow/scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
 
+# $(call tile_scan_sim,netlist,folder)
+define tile_scan_sim
+mkdir -p $(2)
+rm -f $(2)/pass
+python3 flow/scripts/scan_chains.py $(1) --chains 4 --max-length 1000 --plusargs $(2)/chains.args
+$(call simulate,ptr_tile_scan_tb,-nospecify --seed 1 $(TILE_SCAN)/cells.v $(1) tb/ptr_tile_scan_tb.sv,$$(cat $(2)/chains.args) +period_ns=5,$(2)/shift.log)
+grep -A1 'bits read back' $(2)/shift.log
+grep -q '^SCAN SHIFT PASS' $(2)/shift.log
+touch $(2)/pass
+endef
+
 $(TILE_SCAN)/pass: $(TILE)/final.odb $(TILE_SCAN)/cells.v tb/ptr_tile_scan_tb.sv flow/scripts/scan_chains.py
-	rm -f $@
-	python3 flow/scripts/scan_chains.py $(TILE)/final.v --chains 4 --max-length 1000 --plusargs $(TILE_SCAN)/chains.args
-	$(call simulate,ptr_tile_scan_tb,-nospecify --seed 1 $(TILE_SCAN)/cells.v $(TILE)/final.v tb/ptr_tile_scan_tb.sv,$$(cat $(TILE_SCAN)/chains.args) +period_ns=5,$(TILE_SCAN)/shift.log)
-	grep -A1 'bits read back' $(TILE_SCAN)/shift.log
-	grep -q '^SCAN SHIFT PASS' $(TILE_SCAN)/shift.log
-	touch $@
+	$(call tile_scan_sim,$(TILE)/final.v,$(TILE_SCAN))
 
 # whole sign-off of the routed tile, with the project's own checks
 .PHONY: signoff-tile
@@ -326,10 +342,11 @@ signoff-tile: scan-sim-tile vt-mix-tile views-tile
 # sign-off of every level
 # Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
 # simulation, scan shift, Vt mix, flat timing) and the whole sign-off, tile before top,
-# because the top's levels check needs the tile's own passing run; then the leakage ECO
-# of both levels and its sign-off, in the same order.
+# because the top's levels check needs the tile's own passing run. Then the leakage ECO of
+# both levels, the hand-off from the ECO databases with the same checks on it, the ECO's
+# sign-off in the same order, and the hand-off's timing against that sign-off.
 .PHONY: signoff
-signoff: four-state signoff-tile signoff-top signoff-eco
+signoff: four-state signoff-tile signoff-top handoff handoff-checks signoff-eco handoff-agreement
 
 # continuous integration
 # Function checks at both levels (coverage and mutants included), the four-state
@@ -349,3 +366,4 @@ function-tile:
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk

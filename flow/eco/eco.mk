@@ -33,6 +33,7 @@ mkdir -p $(3)/orfs/results/asap7/$(2)/base $(3)/orfs/logs/asap7/$(2)/base
 cp $(3)/eco.def $(3)/orfs/results/asap7/$(2)/base/6_final.def
 $(1) WORK_HOME=$(abspath $(3))/orfs do-gds > $(3)/gds.log 2>&1 || { tail -20 $(3)/gds.log; exit 1; }
 cp $(3)/orfs/results/asap7/$(2)/base/6_final.gds $(3)/eco.gds
+python3 flow/scripts/gds_clear_dates.py $(3)/eco.gds
 endef
 
 # tile
@@ -46,7 +47,7 @@ TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) DONT_USE_CE
 eco-tile: $(TILE_ECO)/eco.odb
 
 $(TILE_STAMPS)/eco: $(TILE)/final.odb FORCE
-	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) flow/scripts/write_views.tcl,$(TILE_ECO_LIBS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
 
 $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
 	$(call vt_swap,$(TILE)/final.odb,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO))
@@ -54,9 +55,21 @@ $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
 	$(call eco_gds,$(TILE_ECO_FLOW),$(TILE_TOP),$(TILE_ECO))
 	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
 
+# parasitics of the hand-off
+# Taken from a DEF by OpenROAD's extractor, as sign-off takes them. The router's own
+# extraction read the ECO tile's setup 4 ps below sign-off's, so the views and the hand-off
+# constraints are written against these. The kit has one set of rules, so every corner gets
+# the same parasitics.
+# $(call extract_spef,def,abstracts,libraries,parasitics,log)
+define extract_spef
+EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_LIBS='$(3)' EXTRACT_SPEF=$(4) \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+openroad -no_init -threads $(THREADS) -exit flow/scripts/extract_parasitics.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
+
 # views of the ECO tile
-# The abstract is the closed tile's, since no pin or obstruction moved. The timing views
-# are written again from the ECO database, a corner a session, like the tile's own.
+# Written from the ECO database like the closed tile's, each timing view in a session of
+# its own.
 TILE_ECO_VIEWS := $(TILE_ECO)/views
 TILE_ECO_VIEW_FILES := $(addprefix $(TILE_ECO_VIEWS)/ptr_tile,.lef .v .gds \
 	$(foreach corner,$(TILE_VIEW_CORNERS),_$(corner).lib _$(corner).spef))
@@ -64,16 +77,25 @@ TILE_ECO_VIEW_FILES := $(addprefix $(TILE_ECO_VIEWS)/ptr_tile,.lef .v .gds \
 .PHONY: eco-views-tile
 eco-views-tile: $(TILE_ECO_VIEW_FILES)
 
-$(TILE_ECO_VIEWS)/ptr_tile_%.lib $(TILE_ECO_VIEWS)/ptr_tile_%.spef: $(TILE_ECO)/eco.odb $(TILE)/view_logs/ptr_tile_views.sdc flow/scripts/timing_view.tcl
-	mkdir -p $(TILE_ECO_VIEWS) $(TILE_ECO)/view_logs
-	VIEW_LIBS='$(call asap7_libs,$(tile_view_corner_$*),$(TILE_VT))' VIEW_DB=$(TILE_ECO)/eco.odb \
-	VIEW_SDC=$(TILE)/view_logs/ptr_tile_views.sdc VIEW_CORNER=$* VIEW_LIB=$(TILE_ECO_VIEWS)/ptr_tile_$*.lib \
-	VIEW_SPEF=$(TILE_ECO_VIEWS)/ptr_tile_$*.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(call pnr_script,flow/scripts/timing_view.tcl,$(TILE_ECO)/view_logs/$*.log)
+$(TILE_ECO)/parasitics.spef: $(TILE_ECO)/eco.odb flow/scripts/extract_parasitics.tcl
+	mkdir -p $(TILE_ECO)/view_logs
+	$(call extract_spef,$(TILE_ECO)/eco.def,$(TILE_LEFS),$(TILE_SLOW_LIBS),$@,$(TILE_ECO)/view_logs/extract.log)
 
-$(TILE_ECO_VIEWS)/ptr_tile.lef: $(TILE_VIEWS_DIR)/ptr_tile.lef
+$(TILE_ECO_VIEWS)/ptr_tile_%.spef: $(TILE_ECO)/parasitics.spef
 	mkdir -p $(dir $@)
 	cp $< $@
+
+$(TILE_ECO_VIEWS)/ptr_tile_%.lib: $(TILE_ECO)/eco.odb $(TILE_ECO)/parasitics.spef $(TILE)/view_logs/ptr_tile_views.sdc flow/scripts/timing_view.tcl
+	mkdir -p $(TILE_ECO_VIEWS) $(TILE_ECO)/view_logs
+	VIEW_LIBS='$(call asap7_libs,$(tile_view_corner_$*),$(TILE_VT))' VIEW_DB=$(TILE_ECO)/eco.odb \
+	VIEW_SDC=$(TILE)/view_logs/ptr_tile_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_PARASITICS=$(TILE_ECO)/parasitics.spef \
+	$(call pnr_script,flow/scripts/timing_view.tcl,$(TILE_ECO)/view_logs/$*.log)
+
+$(TILE_ECO_VIEWS)/ptr_tile.lef: $(TILE_ECO)/eco.odb flow/scripts/abstract_view.tcl
+	mkdir -p $(dir $@) $(TILE_ECO)/view_logs
+	VIEW_DB=$(TILE_ECO)/eco.odb VIEW_LEF=$@ \
+	$(call pnr_script,flow/scripts/abstract_view.tcl,$(TILE_ECO)/view_logs/abstract.log)
 
 $(TILE_ECO_VIEWS)/ptr_tile.v $(TILE_ECO_VIEWS)/ptr_tile.gds: $(TILE_ECO)/eco.odb
 	mkdir -p $(dir $@)
@@ -91,13 +113,47 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELL
 eco-top: $(TOP_ECO)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/final.odb $(TILE_ECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) flow/scripts/write_views.tcl,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
 
 $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
 	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO))
 	$(call eco_views,$(call top_eco_libs,SS,slow),$(TOP_ECO))
 	$(call eco_gds,$(TOP_ECO_FLOW),ptr_top,$(TOP_ECO))
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
+
+# views of the ECO top
+# The top's timing views are written with the ECO tile's inside, a corner a session.
+TOP_ECO_VIEWS := $(TOP_ECO)/views
+TOP_ECO_VIEW_FILES := $(addprefix $(TOP_ECO_VIEWS)/ptr_top,.lef .v .gds \
+	$(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
+TOP_ECO_LEFS = $(TILE_LEFS) $(TILE_ECO_VIEWS)/ptr_tile.lef $(SRAM_LEFS)
+
+.PHONY: eco-views-top
+eco-views-top: $(TOP_ECO_VIEW_FILES)
+
+$(TOP_ECO)/parasitics.spef: $(TOP_ECO)/eco.odb $(TILE_ECO_VIEWS)/ptr_tile.lef flow/scripts/extract_parasitics.tcl
+	mkdir -p $(TOP_ECO)/view_logs
+	$(call extract_spef,$(TOP_ECO)/eco.def,$(TOP_ECO_LEFS),$(call top_eco_libs,SS,slow),$@,$(TOP_ECO)/view_logs/extract.log)
+
+$(TOP_ECO_VIEWS)/ptr_top_%.spef: $(TOP_ECO)/parasitics.spef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_ECO_VIEWS)/ptr_top_%.lib: $(TOP_ECO)/eco.odb $(TOP_ECO)/parasitics.spef $(TOP)/view_logs/ptr_top_views.sdc flow/scripts/timing_view.tcl
+	mkdir -p $(TOP_ECO_VIEWS) $(TOP_ECO)/view_logs
+	VIEW_LIBS='$(call top_eco_libs,$(top_view_corner_$*),$*)' VIEW_DB=$(TOP_ECO)/eco.odb \
+	VIEW_SDC=$(TOP)/view_logs/ptr_top_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_PARASITICS=$(TOP_ECO)/parasitics.spef \
+	$(call pnr_script,flow/scripts/timing_view.tcl,$(TOP_ECO)/view_logs/$*.log)
+
+$(TOP_ECO_VIEWS)/ptr_top.lef: $(TOP_ECO)/eco.odb flow/scripts/abstract_view.tcl
+	mkdir -p $(dir $@) $(TOP_ECO)/view_logs
+	VIEW_DB=$(TOP_ECO)/eco.odb VIEW_LEF=$@ \
+	$(call pnr_script,flow/scripts/abstract_view.tcl,$(TOP_ECO)/view_logs/abstract.log)
+
+$(TOP_ECO_VIEWS)/ptr_top.v $(TOP_ECO_VIEWS)/ptr_top.gds: $(TOP_ECO)/eco.odb
+	mkdir -p $(dir $@)
+	cp $(TOP_ECO)/eco$(suffix $@) $@
 
 # sign-off of the ECO databases, tile before top
 .PHONY: signoff-eco

@@ -120,12 +120,13 @@ $(TOP)/route.odb: $(TOP_STAMPS)/route
 
 # final report and GDS, merged with the tile's own
 $(TOP_STAMPS)/finish: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl,$(TOP_HOLD_DONT_USE))
+	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl flow/scripts/gds_clear_dates.py,$(TOP_HOLD_DONT_USE))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish
 	$(call top_restore,route,5_route,5_route)
 	$(TOP_HOLD_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	python3 flow/scripts/gds_clear_dates.py $(TOP)/final.gds
 	$(call top_views,final,6_final,6_final)
 
 $(TOP)/final.gds: $(TOP)/final.odb ;
@@ -238,12 +239,12 @@ $(TOP)/view_logs/ptr_top_views.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEWS)/ptr_top_%.lib: $(TOP)/final.odb $(TOP)/view_logs/ptr_top_views.sdc flow/ptr_top/timing_view.tcl
+$(TOP_VIEWS)/ptr_top_%.lib: $(TOP)/final.odb $(TOP)/view_logs/ptr_top_views.sdc flow/scripts/timing_view.tcl
 	mkdir -p $(dir $@)
 	VIEW_LIBS='$(call asap7_libs,$(top_view_corner_$*),$(TOP_VT)) $(TILE_VIEWS)/ptr_tile_$*.lib $(SRAM_LIBS)' \
 	VIEW_DB=$(TOP)/final.odb VIEW_SDC=$(TOP)/view_logs/ptr_top_views.sdc VIEW_CORNER=$* VIEW_LIB=$@ \
 	VIEW_SPEF=$(TOP_VIEWS)/ptr_top_$*.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	$(call pnr_script,flow/ptr_top/timing_view.tcl,$(TOP)/view_logs/$*.log)
+	$(call pnr_script,flow/scripts/timing_view.tcl,$(TOP)/view_logs/$*.log)
 
 $(TOP_VIEWS)/ptr_top_%.spef: $(TOP_VIEWS)/ptr_top_%.lib ;
 
@@ -267,56 +268,64 @@ $(TOP_VIEWS)/ptr_top_%.sdc: constraints/ptr_top_%.sdc
 # flat timing
 # Both levels' final netlists are linked into one design, the tile's parasitics are read
 # under each of its eight instances, and each mode is timed at SS and FF with the sign-off
-# constraints, a session each. Any negative slack or unannotated net fails.
+# constraints, a session each. Any negative slack or unannotated net fails. It runs in
+# OpenSTA, sign-off's timer, because the router's own resolves the port budgets' reference
+# register otherwise and read the tile's shift-mode port paths up to 28 ps apart from it.
 FLAT := $(TOP)/flat_timing
-FLAT_TOP_NETLIST ?= $(TOP_VIEWS)/ptr_top.v
-FLAT_TILE_NETLIST ?= $(TILE_VIEWS)/ptr_tile.v
-FLAT_TILE_SPEF_DIR ?= $(TILE_VIEWS)
 
-# $(call flat_timing,mode,corner,library corner)
+# $(call flat_timing,mode,corner,library corner,top netlist,tile netlist,top parasitics folder,tile parasitics folder,folder)
 define flat_timing
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ptr_top_$(1).sdc \
-FLAT_LIBS='$(call asap7_libs,$(3),$(TOP_VT)) $(SRAM_LIBS)' \
-FLAT_NETLISTS='$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)' \
-FLAT_TOP_SPEF=$(TOP_VIEWS)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/ptr_tile_$(2).spef \
-$(call pnr_script,flow/ptr_top/flat_timing.tcl,$(FLAT)/$(1)_$(2).log)
-grep '^flat timing' $(FLAT)/$(1)_$(2).log
+FLAT_LIBS='$(call timing_libs,$(3),$(TOP_VT)) $(SRAM_LIBS)' \
+FLAT_NETLISTS='$(5) $(4)' \
+FLAT_TOP_SPEF=$(6)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(7)/ptr_tile_$(2).spef \
+sta -no_init -exit flow/ptr_top/flat_timing.tcl > $(8)/$(1)_$(2).log 2>&1 || { tail -20 $(8)/$(1)_$(2).log; exit 1; }
+grep '^flat timing' $(8)/$(1)_$(2).log
+endef
+FLAT_TIMING_LIBS = $(foreach corner,SS FF,$(call timing_libs,$(corner),$(TOP_VT)))
+
+# $(call flat_timing_all,top netlist,tile netlist,top parasitics folder,tile parasitics folder,folder)
+define flat_timing_all
+mkdir -p $(5)
+rm -f $(5)/pass
+$(call flat_timing,func,slow,SS,$(1),$(2),$(3),$(4),$(5))
+$(call flat_timing,func,fast,FF,$(1),$(2),$(3),$(4),$(5))
+$(call flat_timing,shift,slow,SS,$(1),$(2),$(3),$(4),$(5))
+$(call flat_timing,shift,fast,FF,$(1),$(2),$(3),$(4),$(5))
+touch $(5)/pass
 endef
 
 .PHONY: flat-timing
 flat-timing: $(FLAT)/pass
 
-$(FLAT)/pass: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl \
+$(FLAT)/pass: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
 		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
-	mkdir -p $(FLAT)
-	rm -f $@
-	$(call flat_timing,func,slow,SS)
-	$(call flat_timing,func,fast,FF)
-	$(call flat_timing,shift,slow,SS)
-	$(call flat_timing,shift,fast,FF)
-	touch $@
+	$(call flat_timing_all,$(TOP_VIEWS)/ptr_top.v,$(TILE_VIEWS)/ptr_tile.v,$(TOP_VIEWS),$(TILE_VIEWS),$(FLAT))
 
 # scan shift simulation
 # Every chain is traced through the top's netlist and through the tile's for its length
 # and inversions, then a random pattern is shifted through all 37 chains at the shift
 # period and read back. The cell models are the tile's run-time copies.
 TOP_SCAN := $(TOP)/scan_sim
-TOP_SCAN_NETLIST ?= $(TOP)/final.v
+
+# $(call top_scan_sim,top netlist,tile netlist,folder)
+define top_scan_sim
+mkdir -p $(3)
+rm -f $(3)/pass
+python3 flow/ptr_top/scan_trace.py $(1) $(2) --chains 37 --max-length 1000 --plusargs $(3)/chains.args
+$(call simulate,ptr_top_scan_tb,-nospecify --seed 1 $(TILE)/scan_sim/cells.v rtl/models/fakeregfile_128x64.v \
+	rtl/models/fakeram_256x128.v $(2) $(1) tb/ptr_top_scan_tb.sv,$$(cat $(3)/chains.args) +period_ns=5,$(3)/shift.log)
+grep -A1 'bits read back' $(3)/shift.log
+grep -q '^SCAN SHIFT PASS' $(3)/shift.log
+touch $(3)/pass
+endef
 
 .PHONY: scan-sim-top
 scan-sim-top: $(TOP_SCAN)/pass
 
-$(TOP_SCAN)/pass: $(TOP_SCAN_NETLIST) $(TILE_VIEWS)/ptr_tile.v $(TILE)/scan_sim/cells.v \
+$(TOP_SCAN)/pass: $(TOP)/final.odb $(TILE_VIEWS)/ptr_tile.v $(TILE)/scan_sim/cells.v \
 		tb/ptr_top_scan_tb.sv flow/ptr_top/scan_trace.py flow/scripts/scan_chains.py
-	mkdir -p $(TOP_SCAN)
-	rm -f $@
-	python3 flow/ptr_top/scan_trace.py $(TOP_SCAN_NETLIST) $(TILE_VIEWS)/ptr_tile.v \
-		--chains 37 --max-length 1000 --plusargs $(TOP_SCAN)/chains.args
-	$(call simulate,ptr_top_scan_tb,-nospecify --seed 1 $(TILE)/scan_sim/cells.v rtl/models/fakeregfile_128x64.v \
-		rtl/models/fakeram_256x128.v $(TILE_VIEWS)/ptr_tile.v $(TOP_SCAN_NETLIST) tb/ptr_top_scan_tb.sv,$$(cat $(TOP_SCAN)/chains.args) +period_ns=5,$(TOP_SCAN)/shift.log)
-	grep -A1 'bits read back' $(TOP_SCAN)/shift.log
-	grep -q '^SCAN SHIFT PASS' $(TOP_SCAN)/shift.log
-	touch $@
+	$(call top_scan_sim,$(TOP)/final.v,$(TILE_VIEWS)/ptr_tile.v,$(TOP_SCAN))
 
 # threshold voltage mix of the routed top
 .PHONY: vt-mix-top
