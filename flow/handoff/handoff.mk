@@ -71,7 +71,8 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 
 .PHONY: handoff-checks
 handoff-checks: $(HANDOFF_CHECKS)/vt_mix.pass $(HANDOFF_CHECKS)/scan_tile/pass $(HANDOFF_CHECKS)/scan_top/pass \
-	$(HANDOFF_CHECKS)/flat_timing/pass $(HANDOFF_CHECKS)/timing/pass
+		$(HANDOFF_CHECKS)/timing/pass $(HANDOFF_CHECKS)/clock.rpt $(FLAT_TIMING_LIBS)
+	$(MAKE) --no-print-directory -j 6 $(HANDOFF_FLAT)/pass
 
 $(HANDOFF_CHECKS)/vt_mix.pass: $(HANDOFF)/ptr_tile/ptr_tile.v $(HANDOFF)/ptr_top/ptr_top.v flow/scripts/vt_mix.py
 	mkdir -p $(dir $@)
@@ -86,9 +87,17 @@ $(HANDOFF_CHECKS)/scan_top/pass: $(HANDOFF)/ptr_top/ptr_top.v $(HANDOFF)/ptr_til
 		tb/ptr_top_scan_tb.sv flow/ptr_top/scan_trace.py flow/scripts/scan_chains.py
 	$(call top_scan_sim,$(HANDOFF)/ptr_top/ptr_top.v,$(HANDOFF)/ptr_tile/ptr_tile.v,$(dir $@))
 
-$(HANDOFF_CHECKS)/flat_timing/pass: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
+# Flat timing of the ECO tiles inside the ECO top. Mode flow reads the functional
+# constraints as the flow does: the ECO swapped cells of the scan_en trees, which sign-off's
+# modes hold constant, and the flow times them against the tester's four-cycle window.
+HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat_timing
+
+$(HANDOFF_FLAT)/%.log: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
 		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
-	$(call flat_timing_all,$(HANDOFF)/ptr_top/ptr_top.v,$(HANDOFF)/ptr_tile/ptr_tile.v,$(HANDOFF)/ptr_top,$(HANDOFF)/ptr_tile,$(dir $@))
+	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(HANDOFF)/ptr_top/ptr_top.v,$(HANDOFF)/ptr_tile/ptr_tile.v,$(HANDOFF)/ptr_top,$(HANDOFF)/ptr_tile,$@)
+
+$(HANDOFF_FLAT)/pass: $(foreach mode,func shift flow,$(HANDOFF_FLAT)/$(mode)_slow.log $(HANDOFF_FLAT)/$(mode)_fast.log)
+	touch $@
 
 # The sessions run in OpenSTA, with the kit's libraries but for the sequential cells, whose
 # run-time copies let the clock gates pass the clock while scan_en is held at 1.
@@ -126,3 +135,20 @@ handoff-agreement: $(HANDOFF_CHECKS)/timing/pass
 		--report ptr_tile=$(BUILD)/signoff/ptr_tile_eco/report.json \
 		--report ptr_top=$(BUILD)/signoff/ptr_top_eco/report.json \
 		--tolerance-ps $(HANDOFF_AGREEMENT_PS) | tee $(HANDOFF_CHECKS)/agreement.txt
+
+# clock
+# Insertion delay and skew of the ECO top at each corner, with the ECO tile's views.
+# $(call handoff_clock,corner,library corner)
+define handoff_clock
+CLOCK_CORNER=$(1) CLOCK_LIBS='$(call top_eco_libs,$(2),$(1))' \
+CLOCK_DB=$(TOP_ECO)/eco.odb CLOCK_SDC=$(TOP_SDC) CLOCK_PARASITICS=extracted \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+$(call pnr_script,flow/ptr_top/clock_report.tcl,$(HANDOFF)/logs/clock_$(1).log)
+endef
+
+$(HANDOFF_CHECKS)/clock.rpt: $(TOP_ECO)/eco.odb $(TILE_ECO_VIEW_FILES) flow/ptr_top/clock_report.tcl
+	mkdir -p $(dir $@) $(HANDOFF)/logs
+	$(call handoff_clock,slow,SS)
+	$(call handoff_clock,typical,TT)
+	$(call handoff_clock,fast,FF)
+	cat $(foreach corner,slow typical fast,$(HANDOFF)/logs/clock_$(corner).log) | grep -v '^read \|^\[\|^generated-by' > $@

@@ -15,9 +15,12 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# The constraints are read as sign-off reads them in this mode. A load that they set is
-# timed right only once the parasitics are read again.
-set ::SIGNOFF_MODE $::env(FLAT_MODE)
+# The constraints are read as sign-off reads them in this mode, or as the flow reads them,
+# with scan_en free under its multicycle exception. A load that they set is timed right
+# only once the parasitics are read again.
+if {$::env(FLAT_MODE) ne "flow"} {
+  set ::SIGNOFF_MODE $::env(FLAT_MODE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -53,6 +56,22 @@ set hold [sta::worst_slack_cmd min]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_tns -digits 1
+# In the flow's constraints the scan_en tree is timed against its multicycle exception.
+if {$::env(FLAT_MODE) eq "flow"} {
+  set from_scan_en {}
+  foreach delay {max min} {
+    set path [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    if {$path eq ""} {
+      lappend failures "no $delay path from scan_en"
+      continue
+    }
+    lappend from_scan_en [get_property $path slack]
+  }
+  if {[llength $from_scan_en] == 2} {
+    puts [format "flat timing flow %s: from scan_en, setup %.1f ps, hold %.1f ps" \
+      $::env(FLAT_CORNER) {*}$from_scan_en]
+  }
+}
 puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps, %d tile copies" \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $tiles]
 if {$tiles != 8} {

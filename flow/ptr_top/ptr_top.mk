@@ -273,34 +273,35 @@ $(TOP_VIEWS)/ptr_top_%.sdc: constraints/ptr_top_%.sdc
 # register otherwise and read the tile's shift-mode port paths up to 28 ps apart from it.
 FLAT := $(TOP)/flat_timing
 
-# $(call flat_timing,mode,corner,library corner,top netlist,tile netlist,top parasitics folder,tile parasitics folder,folder)
+# $(call flat_timing,mode,corner,top netlist,tile netlist,top parasitics folder,tile parasitics folder,log)
+# Mode flow reads the functional constraints as the flow does.
+flat_library_corner_slow := SS
+flat_library_corner_fast := FF
 define flat_timing
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ptr_top_$(1).sdc \
-FLAT_LIBS='$(call timing_libs,$(3),$(TOP_VT)) $(SRAM_LIBS)' \
-FLAT_NETLISTS='$(5) $(4)' \
-FLAT_TOP_SPEF=$(6)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(7)/ptr_tile_$(2).spef \
-sta -no_init -exit flow/ptr_top/flat_timing.tcl > $(8)/$(1)_$(2).log 2>&1 || { tail -20 $(8)/$(1)_$(2).log; exit 1; }
-grep '^flat timing' $(8)/$(1)_$(2).log
+mkdir -p $(dir $(7))
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ptr_top_$(if $(filter flow,$(1)),func,$(1)).sdc \
+FLAT_LIBS='$(call timing_libs,$(flat_library_corner_$(2)),$(TOP_VT)) $(SRAM_LIBS)' \
+FLAT_NETLISTS='$(4) $(3)' \
+FLAT_TOP_SPEF=$(5)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(6)/ptr_tile_$(2).spef \
+sta -no_init -exit flow/ptr_top/flat_timing.tcl > $(7).run 2>&1 || { tail -20 $(7).run; exit 1; }
+mv $(7).run $(7)
+grep '^flat timing' $(7)
 endef
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
 FLAT_TIMING_LIBS = $(foreach corner,SS FF,$(call timing_libs,$(corner),$(TOP_VT)))
 
-# $(call flat_timing_all,top netlist,tile netlist,top parasitics folder,tile parasitics folder,folder)
-define flat_timing_all
-mkdir -p $(5)
-rm -f $(5)/pass
-$(call flat_timing,func,slow,SS,$(1),$(2),$(3),$(4),$(5))
-$(call flat_timing,func,fast,FF,$(1),$(2),$(3),$(4),$(5))
-$(call flat_timing,shift,slow,SS,$(1),$(2),$(3),$(4),$(5))
-$(call flat_timing,shift,fast,FF,$(1),$(2),$(3),$(4),$(5))
-touch $(5)/pass
-endef
-
+# The sessions are single-threaded and run side by side.
 .PHONY: flat-timing
-flat-timing: $(FLAT)/pass
+flat-timing: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) $(FLAT_TIMING_LIBS)
+	$(MAKE) --no-print-directory -j 4 $(FLAT)/pass
 
-$(FLAT)/pass: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
+$(FLAT)/%.log: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
 		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
-	$(call flat_timing_all,$(TOP_VIEWS)/ptr_top.v,$(TILE_VIEWS)/ptr_tile.v,$(TOP_VIEWS),$(TILE_VIEWS),$(FLAT))
+	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(TOP_VIEWS)/ptr_top.v,$(TILE_VIEWS)/ptr_tile.v,$(TOP_VIEWS),$(TILE_VIEWS),$@)
+
+$(FLAT)/pass: $(foreach mode,func shift,$(FLAT)/$(mode)_slow.log $(FLAT)/$(mode)_fast.log)
+	touch $@
 
 # scan shift simulation
 # Every chain is traced through the top's netlist and through the tile's for its length
@@ -346,5 +347,5 @@ runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
 # whole sign-off of the top, after the project's own checks; its levels check reads the
 # tile's run in $(BUILD)/signoff/ptr_tile
 .PHONY: signoff-top
-signoff-top: scan-sim-top vt-mix-top views-top flat-timing
+signoff-top: scan-sim-top vt-mix-top views-top flat-timing $(TOP)/reports/final_clock.rpt
 	signoff run signoff/ptr_top.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_top
