@@ -348,6 +348,19 @@ signoff-tile: scan-sim-tile vt-mix-tile views-tile
 .PHONY: signoff
 signoff: four-state signoff-tile signoff-top handoff handoff-checks signoff-eco handoff-agreement
 
+# release
+# The release bars of sign-off on the four configurations, tile before top, after make
+# signoff has built and judged them.
+RELEASE_CONFIGS := ptr_tile ptr_top ptr_tile_eco ptr_top_eco
+define release_runs
+$(foreach config,$(RELEASE_CONFIGS),
+signoff run signoff/$(config).toml --release -j $(THREADS) --out $(BUILD)/signoff/release/$(config))
+endef
+
+.PHONY: release
+release:
+	$(release_runs)
+
 # continuous integration
 # Function checks at both levels (coverage and mutants included), the four-state
 # simulation, the model's own tests, the tile's flow through global placement with its

@@ -421,7 +421,9 @@ Top floorplan
 The top is a 2:1 rectangle of about 380 x 190 um. The tiles form two rows of four, west to
 east, with channels of 12 um or less. The north row is placed R0 and the south row MX, so every
 tile's north edge faces an outer band and every south edge faces the middle channel. The
-outline below assumes 65 um tiles, and tiles of 70 um would make it about 400 x 200 um.
+outline below assumes 65 um tiles, and tiles of 70 um would make it about 400 x 200 um. With
+the built tile of 67.052 um the die is 388.098 x 198.180 um (76,913 um2, against the die-area
+goal of 78,500 um2).
 
 ================================================  ======  ======
 Item                                              Width   Height
@@ -444,8 +446,8 @@ The west region holds the input registers along the edge, the decoder and queue,
 1R1W macros (8.36 x 33.6 um) in two columns of four, placed MY so that their pins face east
 towards the read registers. The east region holds the output, ``cr_freeze`` and ``cr_lock``
 registers along the east edge and the two history macros (16.72 x 84.0 um), one at the east end
-of each band, the north one R0 and the south one MX, with their pins facing west towards the
-band wiring. Rows beside every macro's pin edge are kept for hold buffers. The macros obstruct
+of each band, both placed R0 with their pins facing west towards the band wiring. The south
+macro stands on the core's south edge and the north one against its north edge. Rows beside every macro's pin edge are kept for hold buffers. The macros obstruct
 M1 to M4, so the top routes over them on M5 to M7.
 
 ======  =========================================================================  =====
@@ -453,7 +455,7 @@ Edge    Pins                                                                    
 ======  =========================================================================  =====
 west    ``in_data``, ``in_valid``, ``in_type``                                     522
 east    ``out_data``, ``out_valid``, ``out_type``, ``cr_freeze``, ``cr_lock``      538
-south   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                 75
+south   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                 77
 ======  =========================================================================  =====
 
 Signals use M1 to M7, and M8 and M9 carry the power mesh. M7 straps at most 20 um apart over
