@@ -1,32 +1,390 @@
 Chimango-PTR integration notes
 ==============================
 
-The chip carries two Chimango-PTR blocks, each serving eight of its 16 subcarriers between the
-channelizer, after chromatic-dispersion compensation, and carrier recovery. The two are
-identical instances of ``ptr_top``. Each is a hard macro of about 380 x 190 um that uses every
-metal layer up to M9, so the chip routes nothing over it. The channelizer connects on the west
-edge, carrier recovery on the east, and clock, reset and scan on the south. The port budgets
-are in the Chimango-PTR specification, section Port budgets, and the ports and protocol in the
-Chimango-PTR interface.
+The chip carries two Chimango-PTR blocks, each serving eight of its 16 subcarriers between
+the channelizer, after chromatic-dispersion compensation, and carrier recovery. Both are
+instances of ``ptr_top``. The block contains eight hardened instances of ``ptr_tile``
+(``u_tile_0`` to ``u_tile_7``), eight 128 x 64 1R1W and two 256 x 128 single-port SRAM
+macros, and runs on one clock, ``clk``, at 941 ps. The channelizer connects on the west edge,
+carrier recovery on the east, and clock, reset and scan on the south. The ports, word formats
+and cycle relations are specified in the Chimango-PTR interface, and the port budgets in the
+Chimango-PTR specification, section Port budgets.
 
-Supply ------
+Each level is handed off from its leakage-recovery ECO database, which passes a sign-off of
+its own. Every figure below names the run record that gave it. Figures marked
+``release_1_0`` come from the release build of both levels from a clean checkout.
 
-The block's M8 and M9 mesh is analysed with supply feed points on M9 no more than 25 um
-apart over its whole area, which stand for the chip's grid. The chip's grid must feed the
-block at that pitch or closer, and its own drop to those points comes on top of the block's 3%
-per rail. Inside the block, each tile's grid is fed at the crossings of the top's M7 straps,
-at most 20 um apart, with its M6 supply pins.
+Hand-off views
+--------------
 
-Clock, reset and scan
+Outline
+~~~~~~~
+
+Both DEF files give 1000 database units per micron, and each die has its lower left corner at
+the origin.
+
+==========  ======================  ===========
+Level       Die (um)                Run
+==========  ======================  ===========
+ptr_tile    67.052 x 67.052         release_1_0
+ptr_top     388.098 x 198.180       release_1_0
+==========  ======================  ===========
+
+The top places its tiles and memories as fixed macros. Positions are the lower left corner of
+each instance in the top's coordinates, from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 30 12
+
+   * - Instances
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_tile_0`` to ``u_tile_3``
+     - ``ptr_tile``
+     - x 43.104, 122.064, 201.024 and 279.936, y 105.072
+     - R0
+   * - ``u_tile_4`` to ``u_tile_7``
+     - ``ptr_tile``
+     - the same x, y 26.092
+     - MX
+   * - ``g_buffer[k].u_buffer.u_sram.u_macro``, k = 0, 2, 4, 6
+     - ``fakeregfile_128x64``
+     - x 7.080, y 155.808, 106.800, 8.784 and 57.792
+     - MY
+   * - ``g_buffer[k].u_buffer.u_sram.u_macro``, k = 1, 3, 5, 7
+     - ``fakeregfile_128x64``
+     - x 25.080, y as for k - 1
+     - MY
+   * - ``u_history_north.u_sram.u_macro``, ``u_history_south.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - x 362.298, y 113.088 and 1.104
+     - R0
+
+Files
+~~~~~
+
+``make handoff`` writes each level's views to ``build/handoff/ptr_tile/`` and
+``build/handoff/ptr_top/``. NAME stands for the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 54
+
+   * - File
+     - Corner
+     - Mode
+     - Content and source
+   * - ``NAME.gds``
+     - all
+     - all
+     - Layout stream of the level's ECO database with the kit's cells. The top's stream holds
+       the ECO tile's stream. The memories are empty cells (see Memory models).
+   * - ``NAME.lef``
+     - all
+     - all
+     - Abstract written from the level's ECO database (see Abstract).
+   * - ``NAME.v``
+     - all
+     - all
+     - Netlist of the level's ECO database without supply connections. Cells with no
+       Liberty view (taps, fill, decap) are left out. The top's netlist instantiates
+       ``ptr_tile`` and the two memory masters.
+   * - ``NAME_slow.lib``
+     - SS
+     - func
+     - Timing model written from the level's ECO database in a session with only that
+       corner's libraries, against the parasitics of the SPEF files. The top's model is written with the ECO tile's model of the same
+       corner and the memories' typical-only Liberty inside.
+   * - ``NAME_typical.lib``
+     - TT
+     - func
+     - As above.
+   * - ``NAME_fast.lib``
+     - FF
+     - func
+     - As above.
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - SS, TT, FF
+     - all
+     - Parasitics extracted from the DEF of the level's ECO database by OpenROAD's
+       extractor with the kit's rules, as sign-off extracts them. ASAP7 has one set of
+       extraction rules, so the three files hold the same parasitics. The top's files cover the top's
+       own nets only.
+   * - ``NAME_func_slow.sdc``, ``NAME_func_typical.sdc``, ``NAME_func_fast.sdc``
+     - SS, TT, FF
+     - func
+     - Stand-alone constraints written from a timer session of the level's ECO database with
+       sign-off's settings.
+   * - ``NAME_shift_slow.sdc``, ``NAME_shift_typical.sdc``, ``NAME_shift_fast.sdc``
+     - SS, TT, FF
+     - shift
+     - As above, for scan shift at 5 ns.
+   * - ``MANIFEST.txt``
+     - 
+     - 
+     - The source database and commit, then every file above with its SHA-256.
+
+The corners are those of the kit's libraries.
+
+========  ========  =========  ============
+Corner    Process   Supply     Temperature
+========  ========  =========  ============
+slow      SS        0.63 V     100 C
+typical   TT        0.70 V     25 C
+fast      FF        0.77 V     0 C
+========  ========  =========  ============
+
+A timing model gives the setup and hold of every input and the clock-to-output of every
+output against the rising edge at the ``clk`` pin, the insertion delay as a clock tree path,
+and the minimum period and pulse width. Each corner is written in a session of its own,
+because with several corners loaded every view takes the slow clock-to-output. The models are
+written from the functional constraints as the flow reads them (``scan_en`` free under its
+multicycle exception) and without ``set_driving_cell``, which would otherwise
+add the port driver to every arc. They carry no leakage or power, which is given in section
+Leakage-recovery ECO.
+
+The constraint files name no installed file and are written by OpenROAD, whose timer sign-off
+runs. They carry the clock, uncertainties, derates,
+port driver and loads of the committed constraints, hold ``scan_en`` by case analysis, at 0 in
+the functional mode and at 1 in shift, and give every port delay as a number against the
+register clock pin that the session of that corner resolved as nearest the mean clock
+arrival. That pin and its arrival differ between corners, so each corner has its own file.
+The flow's multicycle exception on ``scan_en`` is not in them, and the rule that it stands
+for is given in section Scan.
+
+Hand-off timing
+~~~~~~~~~~~~~~~
+
+``make handoff-checks`` times the hand-off as a chip integrator would, in a fresh OpenSTA
+session for each level, mode and corner that reads only the level's hand-off netlist, SPEF
+and constraints, the kit's cell libraries and, at the top, the tile's hand-off timing model
+and the memories' Liberty. ``make handoff-agreement`` then compares each session with the ECO
+sign-off run of the level and fails on a difference of more than 2 ps. In release_1_0 every
+session agreed within 0.1 ps:
+
+==========  ======  ===================  ===================  ===================
+Level       Mode    SS setup, hold (ps)  TT setup, hold (ps)  FF setup, hold (ps)
+==========  ======  ===================  ===================  ===================
+ptr_tile    func    +8.8, +27.3          +266.5, +16.7        +400.6, +9.7
+ptr_tile    shift   +1,693.2, +27.3      +1,793.5, +16.7      +1,849.4, +9.7
+ptr_top     func    +13.5, +23.7         +131.4, +18.3        +175.9, +9.0
+ptr_top     shift   +2,523.9, +23.7      +2,668.9, +18.3      +2,748.9, +9.0
+==========  ======  ===================  ===================  ===================
+
+The kit's clock gates (``ICGx1_ASAP7_75t_R`` and its other threshold voltages) give their CLK
+to GCLK arcs a ``when`` condition on ENA and SE. With ``scan_en`` held at 1 in shift, OpenSTA
+then passes no rising edge through a gate, and every register behind one goes untimed, which
+is most of the block. The sessions above, like sign-off, read copies of the sequential cell
+libraries in which the arcs of an enabled gate carry no condition (written by ``make`` to
+``build/liberty/``). The chip's timer needs the same in shift mode.
+
+Flat timing links both levels' hand-off netlists, reads the tile's SPEF under each of its
+eight instances, and times each mode at SS and FF with the committed constraints. Mode flow
+reads the functional constraints as the flow does, with ``scan_en`` free under its multicycle
+exception (section Scan). Results of release_1_0:
+
+======  ===================  ===================
+Mode    SS setup, hold (ps)  FF setup, hold (ps)
+======  ===================  ===================
+func    +8.8, +23.7          +183.8, +3.1
+shift   +2,522.1, +23.7      +2,756.7, +3.1
+flow    +8.8, +23.7          +183.8, +3.1
+======  ===================  ===================
+
+The worst setup lies inside a tile (``u_tile_2``, butterfly), as in the tile's own sign-off.
+In flow mode the paths from ``scan_en`` have +1,882.5 ps of setup at SS and +23.5 ps of hold
+at FF. The worst hold, +3.1 ps at FF, is the top's ``cr_freeze`` input to its register. Flat
+timing counts the port budgets from the mean clock arrival over every register, the tiles'
+included, which is 185.2 ps at FF against the top's own 208.5 ps, so its 0 ps minimum input
+delay comes 23 ps earlier than in the top's sign-off, where every hold path has +9.0 ps or more.
+
+Abstract
+--------
+
+Signal pins
+~~~~~~~~~~~
+
+Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the die from its edge.
+The top has no pin on its north edge. A span gives the first and last pin centre along the
+edge, measured from the die's lower left corner, in the abstracts of the release_1_0 run.
+
+=======  =====================================================================  =====  =====  ================
+Edge     Ports of ``ptr_top``                                                   Layer  Count  Span (um)
+=======  =====================================================================  =====  =====  ================
+west     ``in_data``, ``in_valid``, ``in_type``                                 M4     522    y 2.0 to 196.1
+east     ``out_data``, ``out_valid``, ``out_type``, ``cr_freeze``, ``cr_lock``  M4     538    y 2.0 to 194.4
+south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``             M5     77     x 183.3 to 206.9
+=======  =====================================================================  =====  =====  ================
+
+The south pins lie below the column channel between ``u_tile_1`` and ``u_tile_2``, with
+``clk`` at x = 190.764 um. Pins of one bus are not in bit order along the top's edges, and
+their positions are those of the abstract.
+
+=======  ===================================================================  =====  =====  ================
+Edge     Ports of ``ptr_tile``                                                Layer  Count  Span (um)
+=======  ===================================================================  =====  =====  ================
+west     ``in_data``, ``in_valid``                                            M4     65     y 22.4 to 47.0
+east     ``out_data``, ``out_valid``                                          M4     65     y 10.1 to 38.9
+north    ``cfg_we``, ``cfg_addr``, ``cfg_data``, ``freeze``, ``lock``,        M5     52     x 2.0 to 21.6
+         ``hist_data``
+south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``           M5     11     x 23.5 to 43.5
+=======  ===================================================================  =====  =====  ================
+
+The tile's buses keep their bit order, with bit 0 at the north end of the west and east edges.
+
+Obstructions
+~~~~~~~~~~~~
+
+The abstracts close every layer that the level uses over its whole outline.
+
+==========  ==============================================  ===============================
+Level       Closed over the whole outline                   Open
+==========  ==============================================  ===============================
+ptr_tile    M1 to M6 and the threshold-voltage implants     M7 to M9
+ptr_top     M1 to M9 and the threshold-voltage implants     none, apart from the pins
+==========  ==============================================  ===============================
+
+The chip routes nothing over the block. Inside the block the top routes signals on M7 over
+the tiles and runs its M8 and M9 mesh over them.
+
+Supply pins
+~~~~~~~~~~~
+
+=========  =====  =====  ==========  ==========  =====  ==========  ===================
+Level      Net    Layer  Direction   Width (um)  Count  Pitch (um)  First centre (um)
+=========  =====  =====  ==========  ==========  =====  ==========  ===================
+ptr_top    VDD    M9     vertical    3.2         19     20          x = 15.08
+ptr_top    VSS    M9     vertical    3.2         20     20          x = 5.08
+ptr_tile   VDD    M6     horizontal  0.288       13     5.312       y = 1.808
+ptr_tile   VSS    M6     horizontal  0.288       13     5.312       y = 1.424
+=========  =====  =====  ==========  ==========  =====  ==========  ===================
+
+The top's straps run from y = 1.071 um to 197.109 um, and the tile's across its whole width.
+Both nets are pins of direction INOUT. The figures come from the abstracts of the
+release_1_0 run.
+
+Supply and IR drop
+------------------
+
+The static IR-drop limit of 3% per rail is shared, 1% inside the tile and 2% at the top,
+because the two drops add. Each level is analysed with ideal supplies at fixed feed points
+(sign-off's ``ir`` check), at the power of the workload run at TT.
+
+The top's mesh is fed on its M9 straps every 20 um along each strap, from y = 19.09 um to
+179.09 um, which gives a grid of 20 x 20 um for each net with the VDD and VSS points 10 um
+apart. These 171 VDD and 180 VSS points stand for the chip's grid above the block. The chip's
+grid must connect to every M9 strap at these points or closer together. A coarser feed
+invalidates the top's figure, which must then be analysed again.
+
+Inside the block each tile is fed where the top's M7 straps cross its M6 supply pins. The M7
+straps are 0.544 um wide and stand 10.8 um apart for each net, so each M6 strap is fed every
+10.8 um, 78 points for each net. The four tile columns meet the M7 straps at different
+offsets. Sign-off judges, for each net, the offset of the column that leaves the longest strap
+end unfed, with the first crossing 9.392 um (VDD) and 10.664 um (VSS) from the tile's west
+edge. The trials of every column's offsets in tile_power_grid gave worst drops between 0.21%
+and 0.38%, the highest VDD drop in the third column, but sign-off judges only the chosen
+offsets.
+
+==========  ==================================  ==================================  =====  ===========
+Level       VDD drop                            VSS drop                            Limit  Run
+==========  ==================================  ==================================  =====  ===========
+ptr_tile    0.321% (2.25 mV), at a clock        0.365% (2.55 mV), at a clock        1%     release_1_0
+            buffer at (3.78, 35.91)             buffer at (3.67, 36.72)
+ptr_top     1.649% (11.5 mV), at a clock        1.427% (9.99 mV), at deskew         2%     release_1_0
+            buffer at (5.4, 20.25)              buffer 3 at (29.26, 123.36)
+==========  ==================================  ==================================  =====  ===========
+
+The drops are percentages of 0.7 V. Added, the two levels drop 1.97% on VDD and 1.79% on VSS
+against 3%. The chip's own drop to the feed points comes on top of that. In the top's figure
+each tile draws the 9.64 mW of its own workload run, each 1R1W memory 3 mW and each
+single-port memory 5 mW. The memory figures are assumed values (see Memory models).
+
+Clock and port timing
 ---------------------
 
-``clk`` is a single clock of 941 ps at the middle of the south edge, and scan shift runs on the
-same pin at 5 ns. The insertion delay to the block's registers is given by its timing views.
-``rst_n`` is synchronous and captured by one register, so the chip must synchronize it to
-``clk`` and hold it low for at least 2 cycles. If ``rst_n`` is first sampled high at edge e_r,
-the first input word accepted is the one sampled at edge e_r+3. The 37 scan chains each have
-their own ``scan_in`` and ``scan_out`` bit, none longer than about 1,000 flops, and ``scan_en``
-must be held at 0 in functional mode.
+``clk`` enters at the middle of the south edge and is one clock of 941 ps in the functional
+mode and 5 ns in scan shift, on the same tree. The tree of the top is built of LVT BUFx12,
+BUFx8 and BUFx4 buffers up the middle column channel to a trunk along the middle channel,
+with 48 clock gates. Each memory hangs on a BUFx4 of its own, and the tiles' clock pins are
+balanced by the insertion delay in the tile's timing views (top_clock_tree).
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off measures the clock arrival at each register midway between its early and late
+arrival, and takes the mean over the level's own registers, leaving out clock gates, tiles and
+memories. The port registers are the 1,064 registers of the top and the 187 of the tile that
+sit on a port path.
+
+==========  ======  ======================  =================================  ===========
+Level       Corner  Mean clock arrival      Largest offset of a port register  Run
+==========  ======  ======================  =================================  ===========
+ptr_top     SS      347.2 ps                16.8 ps                            release_1_0
+ptr_top     TT      258.9 ps                12.9 ps                            release_1_0
+ptr_top     FF      208.5 ps                14.2 ps                            release_1_0
+ptr_tile    SS      201.3 ps                5.0 ps                             release_1_0
+ptr_tile    TT      139.3 ps                3.1 ps                             release_1_0
+ptr_tile    FF      104.8 ps                3.7 ps                             release_1_0
+==========  ======  ======================  =================================  ===========
+
+The limit on the offset is 47 ps, 5% of the period. Sign-off gives a register skew at SS of
+37.0 ps for the top and 17.4 ps for the tile, and a clock slew at the register pins at TT of
+37.5 ps and 26.0 ps against a limit of 60 ps (release_1_0).
+
+The clock report of the ECO top times the tree with extracted wires and the 5% derates, with
+the ECO tile's timing views, a session a corner. Its late arrivals (release_1_0) are:
+
+===================  =====  ===============  =======  ===============  =======  ===============  =======
+Group                Sinks  SS (ps)          SS skew  TT (ps)          TT skew  FF (ps)          FF skew
+===================  =====  ===============  =======  ===============  =======  ===============  =======
+top registers        4,154  345.8 to 386.3   40.5     253.8 to 286.2   32.5     200.8 to 231.0   30.1
+top clock gates      48     177.9 to 312.2   134.3    134.0 to 233.9   99.9     109.6 to 189.5   80.0
+memory clock pins    18     325.1 to 385.4   60.3     239.3 to 286.7   47.4     191.6 to 230.3   38.7
+tile clock pins      8      164.1 to 169.2   5.1      122.1 to 129.8   7.7      97.4 to 107.2    9.7
+===================  =====  ===============  =======  ===============  =======  ===============  =======
+
+The ECO left every cell of the clock network as it was, because the ECO script excludes them.
+The 429 cells of the top's clock network (381 buffers and 48 clock gates) and the 163 of the
+tile's carry the same masters in the closed and the ECO netlists, and sign-off's frozen check
+finds no change to either clock tree. The tile clock pins' arrivals lie within 0.2 ps of the
+closed top's report, which reads the closed tile's views.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets of the specification count from the mean clock arrival of the level's
+registers, not from the ``clk`` pin, and every minimum input and output delay is 0 ps. They
+assume every input, ``clk`` among them, driven by ``BUFx2_ASAP7_75t_R`` and every output loaded
+with 5 fF. The block was closed against them, and they hold at the chip when these conditions
+are met:
+
+* The chip's registers that launch into or capture from the block are clocked at the block's
+  mean register arrival after the edge at the ``clk`` pin, as the table above gives it for
+  each corner. A launching register clocked earlier than that takes the difference from the
+  block's input hold, and one clocked later from the input budget. For a capturing register
+  the reverse holds.
+* An input may change no earlier than that mean arrival, which is what the 0 ps minimum
+  delay means, and must be stable by its budget. The block's input hold is met only for such
+  data.
+* An output changes no earlier than the mean arrival, and the chip's capturing register must
+  need no more than 0 ps of hold against it.
+* Each output drives at most 5 fF, so the chip places a buffer or register next to each
+  output pin, and no input is driven by a cell weaker than ``BUFx2_ASAP7_75t_R``.
+
+At the chip, the block is timed by its timing models, whose arcs count from the ``clk`` pin
+and include the insertion delay.
+
+Reset
+-----
+
+``rst_n`` is synchronous and captured by one register at the south edge, so the chip must
+synchronize it to ``clk``. It must stay low for at least 2 consecutive edges, because the
+tiles' pin registers are not reset. A register is in reset at edge x when ``rst_n`` was low at
+the port at edge x-4. If ``rst_n`` is first sampled high at edge e_r, input words and
+``cr_freeze`` sampled up to edge e_r+2 are ignored, and the first word accepted is the one
+sampled at edge e_r+3. The exact timing is in the Chimango-PTR interface, section Reset.
 
 Channelizer protocol
 --------------------
@@ -34,12 +392,13 @@ Channelizer protocol
 The input has no ready signal and the block never stalls it. The channelizer must therefore
 keep to these rules:
 
-* After a reset or a resynchronization word, send a MARKER word with the ``in_valid`` bit of
-  each enabled subcarrier at the start of that subcarrier's block. Slots before a
-  subcarrier's marker are discarded.
+* After a reset or a resynchronization, send a MARKER word with the ``in_valid`` bit of each
+  enabled subcarrier at the start of that subcarrier's block. Slots before a subcarrier's
+  marker are discarded.
 * In continuous traffic, keep every subcarrier within 125 - T words of the slowest, where T
-  is the start threshold (61 words at the reset value). A subcarrier further ahead overflows
-  and sets ``align_lost``, which only a resynchronization or reset clears.
+  is the start threshold. At the reset threshold of 64 words that is 61 words. A subcarrier
+  further ahead overflows and sets ``align_lost``, which only a resynchronization or reset
+  clears.
 * Send REQUEST words at least two cycles apart. A request that comes sooner is refused and
   answered by a STATUS word marked refused.
 * Keep no more than 8 tile configuration writes waiting. A write beyond that is refused and
@@ -48,12 +407,262 @@ keep to these rules:
 Every CONFIG, REQUEST and MARKER word takes an input cycle without samples. Input gaps are
 allowed at any time and cause only output gaps. Carrier recovery must take response words
 (``out_type`` HISTORY or STATUS) off the sample stream, and must accept cycles in which no
-``out_valid`` bit is set.
+``out_valid`` bit is set. ``cr_freeze[k]`` sampled high stops the angle updates of tile k 4
+cycles later, and ``cr_lock[k]`` shows tile k's lock state, as the Chimango-PTR interface,
+section Freeze and lock, gives them.
 
-Macro views
------------
+Scan
+----
 
-The buffer and history memories are abstracts with a typical-only Liberty view and no GDS.
-The block's timing on paths to and from them and its IR drop with the assumed macro powers
-(3 mW per 1R1W macro, 5 mW per single-port macro) are estimates. The chip must check them
-again with the memories' final views.
+Chains
+~~~~~~
+
+Every flip-flop is a scan flop (SDFH), which has only an inverting output, so every stage
+inverts. The block has 37 chains, each on its own ``scan_in[i]`` and ``scan_out[i]`` pair.
+Bits 0 to 31 carry the tiles' chains straight through the top, and bits 32 to 36 the top's
+own, which are stitched in layout (the RTL ties those outputs to 0). A chain is inverting when
+``scan_out`` shows the complement of the bit shifted in.
+
+======================================  ====================  ======  =========  =============================
+Ports                                   Chain                 Flops   Inverting  Run
+======================================  ====================  ======  =========  =============================
+``scan_in[4k]``, ``scan_out[4k]``       tile k, chain 0       461     yes        tile_handoff
+``scan_in[4k+1]``, ``scan_out[4k+1]``   tile k, chain 1       462     no         tile_handoff
+``scan_in[4k+2]``, ``scan_out[4k+2]``   tile k, chain 2       461     yes        tile_handoff
+``scan_in[4k+3]``, ``scan_out[4k+3]``   tile k, chain 3       462     no         tile_handoff
+``scan_in[32]``, ``scan_out[32]``       top, chain 0          830     no         top_handoff, release_1_0
+``scan_in[33]`` to ``scan_in[36]``,     top, chains 1 to 4    831     yes        top_handoff, release_1_0
+``scan_out[33]`` to ``scan_out[36]``
+======================================  ====================  ======  =========  =============================
+
+Here k is 0 to 7. The chains hold all 18,922 scan flops, 4,154 of the top and 1,846 in each
+tile. A bit set up on ``scan_in[i]`` for rising edge t leaves chain i on ``scan_out[i]`` after
+edge t + L - 1, where L is the chain's length, so the longest chain unloads in 831 shift
+cycles, 4.2 us at 5 ns.
+
+Shift
+~~~~~
+
+In shift, ``scan_en`` is held at 1, every scan flop takes its scan input and every clock gate
+is open. The scan ports have 40% of the 5 ns period, 2,000 ps, outside the block. ``scan_in``
+may therefore change from 0 ps to 2,000 ps after the mean register arrival, and ``scan_out``
+settles no later than 2,970 ps after it (the period less 2,000 ps and the 30 ps setup
+uncertainty) and holds until the next edge. In shift the ECO top has +2,520.5 ps of setup at
+SS, on a path from ``scan_in[16]``, and +9.0 ps of hold at FF (release_1_0).
+
+Changing scan_en
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches every SE pin and every clock gate's test enable through a buffer tree that
+is not registered. The flow's functional constraints give it an input delay of 375 ps (minimum
+0 ps) and a multicycle exception of 4 cycles for setup and 3 for hold, because it changes only
+between shift cycles at 5 ns. Both are counted from a rising edge e at the mean register
+arrival (see Port budgets), so the tester must keep to this:
+
+* ``scan_en`` changes from 0 ps to 375 ps after edge e, and never before edge e. Every
+  register still takes the old value at edge e.
+* The next rising edge comes no earlier than 3,764 ps (4 x 941 ps) after edge e. The tree has
+  3,359 ps from the latest change to reach every SE and test-enable pin (3,764 ps less the
+  375 ps and the 30 ps setup uncertainty). An edge sooner than that could find some registers
+  with the old value and some with the new.
+
+This gives both directions:
+
+================================  ============================  =====================================
+Change                            ``scan_en`` changes           Next rising edge
+================================  ============================  =====================================
+asserted, capture to shift        0 to 375 ps after the last    first shift edge at least 3,764 ps
+                                  capture edge                  after the last capture edge
+deasserted, shift to capture      0 to 375 ps after the last    first capture edge at least 3,764 ps
+                                  shift edge                    after the last shift edge
+================================  ============================  =====================================
+
+A shift period of 5 ns keeps the next edge 1,236 ps beyond the 3,764 ps. A launch on the last
+shift edge at the functional period is therefore not covered. With ``scan_en`` steady at 0,
+capture edges may follow each other at 941 ps, which the functional mode's sign-off covers.
+Sign-off holds ``scan_en`` constant in both modes, so these transitions are timed only by the
+flow's constraints. Flat timing of the hand-off in that mode, with the ECO tiles inside the
+ECO top, gives the paths from ``scan_en`` +1,882.5 ps of setup at SS and +23.5 ps of hold at
+FF (release_1_0). ``scan_en`` must be held at 0 in the
+functional mode.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+The shift simulation traces every chain through the hand-off netlists of the top and the tile,
+then holds ``scan_en`` and ``rst_n`` at 1 and the functional inputs at 0, shifts a random
+pattern through all 37 chains at 5 ns without cell delays, and reads every bit back: 42,609
+bits with none wrong (release_1_0), as on the closed netlists (top_handoff). The tile's own
+four chains are simulated alone too, 1,854 bits. It simulates no capture and no change of
+``scan_en``.
+
+Leakage-recovery ECO
+--------------------
+
+The ECO swaps cells off the clock network to a higher threshold voltage on each level's
+closed, routed database, with no change to placement or metal, and holds setup and hold at
+5 ps or more at SS and FF in its own session. The figures below are sign-off's, with TT
+leakage from the workload run, except the threshold-voltage mix, which the project's own
+count gives over every kit cell of the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 17 17 15
+
+   * - Figure
+     - ``ptr_tile`` closed
+     - ``ptr_tile`` ECO
+     - ``ptr_top`` closed
+     - ``ptr_top`` ECO
+   * - TT leakage
+     - 0.0543 mW
+     - 0.0298 mW
+     - 1.294 mW
+     - 1.292 mW
+   * - SLVT, LVT, RVT (limit SLVT 35%, RVT 30%)
+     - 28.6%, 28.2%, 43.2%
+     - 13.5%, 14.3%, 72.2%
+     - 0.8%, 6.6%, 92.6%
+     - 0.1%, 2.0%, 97.9%
+   * - cells moved to a higher threshold voltage
+     - 
+     - 6,684 of 10,850
+     - 
+     - 1,093 of 1,108
+   * - setup, func, SS
+     - +30.1 ps
+     - +8.8 ps
+     - +43.4 ps
+     - +13.5 ps
+   * - setup, func, FF
+     - +404.1 ps
+     - +400.6 ps
+     - +175.9 ps
+     - +175.9 ps
+   * - hold, func, SS
+     - +27.4 ps
+     - +27.3 ps
+     - +23.9 ps
+     - +23.7 ps
+   * - hold, func and shift, FF
+     - +9.7 ps
+     - +9.7 ps
+     - +9.0 ps
+     - +9.0 ps
+   * - total power, workload at TT
+     - 9.88 mW
+     - 9.64 mW
+     - 182.0 mW
+     - 180.1 mW
+
+The run is leakage_eco, except the top's setup at FF and the closed top's hold at SS
+(release_1_0). Of the top's leakage, 1.289 mW is that of the ten memory models, which the
+ECO cannot change, so the top's own cells fall from about 0.005 to 0.003 mW. The tiles' leakage is not in the
+top's figure, because the tile's timing views carry none. With its eight ECO tiles, the block
+leaks about 1.53 mW at TT, against 1.73 mW with the closed tiles (leakage_eco).
+
+Memory models
+-------------
+
+The 1R1W 128 x 64 (``fakeregfile_128x64``) and single-port 256 x 128 (``fakeram_256x128``)
+macros are abstracts with a typical-only Liberty view and no GDS. Every figure that rests on
+them is an estimate, and the chip must analyse these again with the memories' final views:
+
+* Timing on paths to and from the memories, at every corner. The typical view stands in at SS
+  and FF with a derate of 10% in place of 5%. The top's worst hold at FF (+9.0 ps) ends at a
+  write address pin of a deskew buffer, and the hold repair at every memory input, which
+  needs about 50 ps, was judged against the typical view.
+* The top's power of 180.1 mW and its TT leakage of 1.292 mW, of which 1.289 mW is the
+  leakage that the memory models state (128.9 uW each).
+* The top's IR drop of 1.649% on VDD and 1.427% on VSS, which assumes 3 mW for each 1R1W
+  memory and 5 mW for each single-port memory. The worst VSS point lies at a deskew buffer
+  and the worst VDD point in the west region beside them.
+* DRC and LVS at the memories, which both decks took as black boxes given by their LEF pins.
+
+The memories' cells in ``ptr_top.gds`` are empty, so the final memory layouts must be merged
+into the stream by cell name before the chip's own DRC and LVS.
+
+Not analysed or checked
+-----------------------
+
+Crosstalk
+~~~~~~~~~
+
+No crosstalk analysis was run at either level, and sign-off has no such check. The top runs
+without the router's crosstalk repairs, which had buffered every band bus into and over the
+tiles (top_buffers). Each outer band carries its row's sample, configuration, freeze, lock and
+history wiring in parallel along the width of the die. The chip's noise and delta-delay
+analysis must cover the block.
+
+DRC
+~~~
+
+The kit has no sign-off deck. Sign-off runs the flow's deck of 258 rules on a sample of the
+die's windows of 10 um, and judges only the rules that stock blocks keep. On the ECO databases
+the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_0). The other
+13 and 624 windows, about a quarter of the tile and four fifths of the top, were not checked.
+No marker was found outside the classes below, which stock blocks also break and which
+sign-off does not judge.
+
+==================  =====================================================  ========  ========
+Rule                Check                                                  Tile      Top
+==================  =====================================================  ========  ========
+V7.M8.AUX.2         V7 as wide as M8 across it                                       65,359
+V4.M5.AUX.2         V4 as wide as M5 across it                             6,270     20,683
+V6.M7.AUX.2         V6 as wide as M7 across it                                       14,980
+V5.M6.AUX.2         V5 as wide as M6 across it                             2,684     10,683
+V2.M3.AUX.2         V2 as wide as M3 across it                             3,135     8,873
+M1.S.2              M1 spacing                                             1,373     3,980
+LIG.S.4-5           LIG spacing                                            1,350     3,934
+M4.S.5              M4 parallel run length on adjacent tracks              899       1,190
+LIG.LISD.S.7        LIG to LISD corner spacing                             32        806
+M5.S.5              M5 parallel run length on adjacent tracks              82        335
+V0.S.1              V0 spacing                                             24        247
+GATE.S.1            gate pitch                                             11        33
+M4.S.3              M4 tip-to-tip spacing on adjacent tracks               12        22
+M4.S.4              M4 tip-to-tip spacing on adjacent tracks               6         12
+total                                                                      15,878    131,137
+==================  =====================================================  ========  ========
+
+The top's windows include its tiles' layout. The via rules come mostly from the supply grid's
+via stacks (tile_signoff, top_signoff). The closed databases gave the same counts.
+
+Other items
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - What was and was not run
+   * - LVS
+     - ASAP7 has no LVS deck. Sign-off traced the stream's metal and vias to the cells' pins
+       and checked ports, opens, shorts and well taps, with no device extracted. At the top
+       the tiles were traced to their pins only, their inside being checked by the tile's own
+       run.
+   * - Antenna
+     - The kit has no antenna rules, and no antenna check was run.
+   * - Electromigration
+     - Current density was not judged at either level, because the kit states no limit.
+   * - Dynamic IR drop
+     - Only the static drop was analysed.
+   * - Timing
+     - Sign-off times the top with the tile's timing models, not flat. Flat timing of the
+       hand-off, with the eight ECO tiles inside the ECO top, is the project's own (section
+       Hand-off timing). The slow and fast corners share one set of parasitics, and on-chip
+       variation is a flat 5% derate. No corner was timed at a low temperature with slow
+       silicon, and no SDF was written or simulated.
+   * - Scan
+     - The shift simulation moves data only. No capture was simulated, and no test pattern
+       or fault coverage was generated.
+   * - Equivalence
+     - Every comparison holds ``scan_en`` at 0 and leaves the ``scan_out`` ports out. The
+       tile's final netlist against its RTL is not a full proof in sign-off, where 731 of
+       5,636 compare points rest on 64 random runs of 20,000 cycles. Continuous integration
+       proves each level's netlist after global placement equal to its RTL, and sign-off
+       proves the final netlist of each level equal to its synthesized netlist.
+   * - Power
+     - Activity comes from the workload run without cell delays, so glitch power is left out.
+   * - Clock-domain crossings
+     - The block has one clock. The shift mode was not searched.

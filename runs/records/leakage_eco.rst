@@ -85,7 +85,7 @@ leakage, TT (ECO session)      1.293 mW             1.292 mW
 total power, TT                182.0 mW             180.1 mW
 SLVT, LVT, RVT                 0.8%, 6.6%, 92.6%    0.1%, 2.0%, 97.9%
 setup, func SS                 +43.4 ps             +13.5 ps
-hold, func SS                  not recorded         +23.7 ps
+hold, func SS                  +23.9 ps             +23.7 ps
 hold, func and shift FF        +9.0 ps              +9.0 ps
 =============================  ===================  ===================
 
