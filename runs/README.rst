@@ -24,6 +24,11 @@ top_handoff            e62fe0a  top     flat timing     +21.1      0      +6.1  
 leakage_eco            7352077  tile    ECO sign-off    +8.8       0      +9.7        0         0      SIGNOFF PASS
 top_buffers            f8c3451  top     sign-off        +43.4      0      +9.0        0         0      20,405 cells, PASS
 leakage_eco            f8c3451  top     ECO sign-off    +13.5      0      +9.0        0         0      SIGNOFF PASS
+release_1_0            792ee41  tile    sign-off        +30.1      0      +9.7        0         0      SIGNOFF PASS
+release_1_0            792ee41  top     sign-off        +43.4      0      +9.0        0         0      SIGNOFF PASS
+release_1_0            792ee41  tile    ECO hand-off    +8.8       0      +9.7        0         0      SIGNOFF PASS
+release_1_0            792ee41  top     ECO hand-off    +13.5      0      +9.0        0         0      SIGNOFF PASS
+release_1_0            792ee41  top     flat, hand-off  +8.8       0      +3.1        n/a       n/a    155,893 cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

@@ -10,68 +10,96 @@ carries configuration and history reads in band on its 512-bit streams.
 ![ptr_top routed: eight tiles in two rows, deskew memories at the west edge, history memories at the east](runs/images/ptr_top.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes are
-`doc/integration.rst`. Runs and their records are in `runs/`.
+`doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes,
+with the list of hand-off views, are `doc/integration.rst`. Runs and their records are in
+`runs/`.
 
-## Targets and results
+## Release 1.0
 
-Figures name the commit of the sources and the run record (`runs/records/`) that gave them.
-Both levels give SIGNOFF PASS on the RTL frozen at commit 544c59e (records tile_signoff,
-top_signoff and top_buffers), and so do their leakage-recovery ECO databases
-(leakage_eco).
+Release 1.0 is the hand-off of both levels from their leakage-recovery ECO databases
+(`make handoff`, folders `build/handoff/ptr_tile` and `build/handoff/ptr_top`). Its figures come
+from one run from a clean clone of commit 792ee41 with an empty build folder: `make signoff`,
+which rebuilt both levels from the sources to GDS, ran the ECO of both, the hand-off and the
+project's own checks on it and the whole sign-off of all four configurations, then
+`make release`, sign-off's release bars on the four (record `runs/records/release_1_0.rst`).
+Every check passed: SIGNOFF PASS in the whole run and under the release bars at both levels,
+on the closed and on the ECO databases, and every project check on the hand-off. Release 1.0
+is signed off.
 
-| target | limit | measured | commit, run |
+### Hand-off (ECO databases)
+
+Setup is at SS, hold at FF unless a corner is named, all with 5% derates and the
+specification's uncertainty (30 ps setup, 8 ps hold).
+
+| target | limit | `ptr_tile` | `ptr_top` |
 | --- | --- | --- | --- |
-| throughput | 16 symbols a cycle | 16 | 544c59e, top_signoff (bench, workload run) |
-| angle loop | at most 13 cycles | 12 | 544c59e, top_signoff (bench, loop run) |
-| clock, tile | 941 ps at SS with 5% OCV, hold at SS and FF | setup +30.1 ps SS, hold +9.7 ps FF | 544c59e, tile_signoff |
-| clock, top | 941 ps at SS with 5% OCV, hold at SS and FF | setup +43.4 ps SS, hold +9.0 ps FF | f8c3451, top_buffers |
-| flat timing of the top with all tiles | no negative slack, both modes, SS and FF | setup +21.1 ps, hold +6.0 ps | f8c3451, top_buffers |
-| static IR drop, tile | 1% per rail (feeds at the M7 crossings) | 0.32% VDD, 0.37% VSS | 544c59e, tile_signoff |
-| static IR drop, top | 2% per rail (M9 feeds 20 um apart) | 1.65% VDD, 1.43% VSS | f8c3451, top_buffers |
-| Vt mix, tile | SLVT at most 35%, RVT at least 30% | SLVT 28.6%, RVT 43.2% | 544c59e, tile_signoff (make signoff-tile) |
-| Vt mix, top | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 92.6% | f8c3451, top_buffers |
-| tile size | about 26,000 cells | 18,214 synthesized, 19,842 placed (GRAD_LANES 2) | 544c59e, first_synthesis, tile_signoff |
-| top size | about 12,000 cells synthesized | 10,227 synthesized, 20,405 routed | f8c3451, top_buffers |
-| tile outline | rectangle, aspect 1:1 to 1.5:1, 60% start | 67.0 x 67.0 um, 60.8% start | bf9d042, tile_placement |
-| top outline | rectangle 2:1, channels at most 12 um | 388.0 x 198.2 um, channels 11.9 um | 67605c6, top_placement |
-| scan chains | about 1,000 flops at most | tile 461 and 462, top 830 and 831 | e62fe0a, top_handoff |
-| power, workload at TT | (estimate; typical-only memory views) | tile 9.88 mW, top 182 mW | 544c59e, tile_signoff; f8c3451, top_buffers |
-| leakage ECO, tile | Vt mix held, setup and hold not negative at SS and FF | TT leakage 0.0543 to 0.0298 mW, SLVT 13.5%, RVT 72.2%, setup +8.8 ps, hold +9.7 ps, SIGNOFF PASS | 7352077, leakage_eco |
-| leakage ECO, top | Vt mix held, setup and hold not negative at SS and FF | TT leakage 1.294 to 1.292 mW (1.289 mW is the memories'), SLVT 0.1%, RVT 97.9%, setup +13.5 ps, hold +9.0 ps, SIGNOFF PASS | f8c3451, leakage_eco |
+| sign-off | SIGNOFF PASS, whole run and release bars | SIGNOFF PASS, both | SIGNOFF PASS, both |
+| functional setup, SS / FF | not negative at 941 ps | +8.8 / +400.6 ps | +13.5 / +175.9 ps |
+| functional hold, SS / FF | not negative | +27.3 / +9.7 ps | +23.7 / +9.0 ps |
+| shift setup, SS / FF | not negative at 5 ns | +1,693.2 / +1,849.4 ps | +2,523.9 / +2,748.9 ps |
+| shift hold, SS / FF | not negative | +27.3 / +9.7 ps | +23.7 / +9.0 ps |
+| flat timing, ECO tiles in the ECO top | not negative, func, shift and flow modes, SS and FF | | setup +8.8 ps (SS), hold +3.1 ps (FF); from `scan_en` in flow mode +1,882.5 / +23.5 ps |
+| hand-off timing, fresh session on the hand-off files | within 2 ps of sign-off, 2 modes, 3 corners | equal to 0.1 ps in 6 sessions | equal to 0.1 ps in 6 sessions |
+| static IR drop per rail | 1% tile, 2% top (3% together) | 0.32% VDD, 0.36% VSS | 1.65% VDD, 1.43% VSS |
+| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 13.5%, RVT 72.2% | SLVT 0.1%, RVT 97.9% |
+| TT leakage, closed to ECO (estimate at the top) | ECO target 0.0379 mW tile, 1.30 mW top | 0.0543 to 0.0298 mW | 1.294 to 1.292 mW |
+| throughput | 16 symbols a cycle | 16 | 16 |
+| angle loop | at most 13 cycles | 12 | 12 |
+| cells | about 18,000 a tile at GRAD_LANES 2; about 10,000 synthesized at the top | 18,214 synthesized, 19,842 placed | 10,227 synthesized, 20,405 placed |
+| outline | tile 1:1 to 1.5:1; top 2:1, channels at most 12 um | 67.052 x 67.052 um | 388.098 x 198.180 um, channels 11.9 um |
+| die area | at most 4,600 um2 tile, 78,500 um2 top | 4,496 um2 | 76,913 um2 |
+| scan shift simulation, hand-off netlists | every chain shifts | 4 chains, 1,854 bits | 37 chains, 42,609 bits |
+
+Power and leakage figures at the top rest on the memories' typical-only views and are
+estimates (1.289 mW of the top's leakage is the memory models'). The GDS checksums of the
+hand-off are in the release record and in each folder's `MANIFEST.txt`.
+
+### Closed databases
+
+The closed databases are stages of the flow. Their own whole sign-off passed in the same run.
+
+| figure | `ptr_tile` | `ptr_top` |
+| --- | --- | --- |
+| setup SS / hold FF, functional | +30.1 / +9.7 ps | +43.4 / +9.0 ps |
+| Vt mix | SLVT 28.6%, RVT 43.2% | SLVT 0.8%, RVT 92.6% |
+| flat timing of the closed levels | | setup +22.0 ps (SS), hold +6.9 ps (FF) |
 
 ## State
 
-RTL freeze is declared at commit 544c59e (`runs/records/rtl_freeze.rst`); later RTL changes
-need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 544c59e (`runs/records/rtl_freeze.rst`); the RTL has not
+changed since.
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
-levels; the testbench (ten runs, bit-exact against the model) with coverage and mutants; the
-tile and the top from RTL to GDS, each with a whole sign-off run that gives SIGNOFF PASS;
-flat timing across the hierarchy, the scan shift simulation of all 37 chains, the four-state
-simulation and the Vt mix, each from the project's own scripts; and the leakage-recovery ECO
-of both levels, whose databases are the hand-off and pass their own sign-off.
+levels; the testbench (ten runs, bit-exact against the model) with coverage and mutants; both
+levels from RTL to GDS with their whole sign-off; the leakage-recovery ECO of both levels
+with its own sign-off; the hand-off of both levels from the ECO databases, with stand-alone
+constraints per mode and corner and reproducible GDS; flat timing, the scan shift
+simulations, the hand-off timing agreement, the four-state simulation and the Vt mix, each
+from the project's own scripts.
 
 Open:
-- The top's routed cell count (20,405) is still above the plan's estimate of about 18,000.
-  About 2,200 of its cells are hold delay cells on the input bits, set by the 0 ps minimum
-  input delay and the west edge's place on the clock tree (`runs/records/top_buffers.rst`).
-- The tile is smaller than the planned size: 18,214 cells synthesized at the larger of the
-  two allowed gradient-lane counts, against about 26,000. No logic was added to reach it.
-- Figures for memory paths, power and IR drop rest on the memories' typical-only abstract
-  views and are estimates. ASAP7 has one set of extraction rules, so the slow and fast
-  corners share their parasitics.
-- The scan shift simulations and flat timing were run on the closed databases, not on the
-  ECO databases, whose netlists differ only in the threshold-voltage flavour of cells.
+- The top's placed cell count (20,405) is above the plan's estimate of about 18,000. About
+  2,200 of its cells are hold delay cells on the input bits, set by the 0 ps minimum input
+  delay and the west edge's place on the clock tree (`runs/records/top_buffers.rst`).
+- The tile is smaller than the original plan's 26,000 cells: 18,214 synthesized at the larger
+  of the two allowed gradient-lane counts. No logic was added to reach it.
+- Figures for memory paths, power, leakage and IR drop rest on the memories' typical-only
+  abstract views and are estimates. ASAP7 has one set of extraction rules, so the slow and
+  fast corners share their parasitics.
+- Crosstalk is not analysed, and the top runs without the router's crosstalk repairs. The
+  DRC deck ran on a sample of windows; the integration notes list what was not checked.
+- No capture-mode test patterns or fault coverage exist; the scan simulation moves data only.
 
 ## Build and test
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs it. `make signoff`
 rebuilds both levels from the sources to GDS and runs the four-state simulation, the scan
-shift simulations, the Vt-mix checks, flat timing and the whole sign-off of each level.
-`make finish-tile` and `make finish-top` stop at the GDS.
+shift simulations, the Vt-mix checks, flat timing and the whole sign-off of each level, then
+the leakage ECO of both, the hand-off with its checks and the ECO sign-off. `make release`
+runs sign-off's release bars on the four configurations. `make handoff` writes the hand-off
+views, and `make finish-tile` and `make finish-top` stop at the closed GDS.
 
 Required tools: the installed `signoff` command, which is the project's sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools listed with their versions in
-`tools/README.rst`, together with OpenROAD, OpenROAD-flow-scripts, Verilator, Yosys, KLayout
-and Python 3.11 with pytest.
+`tools/README.rst`, together with OpenROAD and OpenSTA, OpenROAD-flow-scripts, Verilator,
+Yosys, KLayout and Python 3.11 with pytest.
