@@ -18,9 +18,10 @@ endef
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-# $(call pnr_script,script,log): one session of the router on a script of OpenROAD commands
+# $(call pnr_script,script,log[,threads]): one session of the router on a script of OpenROAD
+# commands, on THREADS threads unless the third argument gives fewer
 define pnr_script
-$(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+$(PNR_EXE) -no_init -threads $(or $(3),$(THREADS)) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
 # equivalence
