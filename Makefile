@@ -337,7 +337,11 @@ $(TILE_SCAN)/pass: $(TILE)/final.odb $(TILE_SCAN)/cells.v tb/ptr_tile_scan_tb.sv
 # whole sign-off of the routed tile, with the project's own checks
 .PHONY: signoff-tile
 signoff-tile: scan-sim-tile vt-mix-tile views-tile
-	signoff run signoff/ptr_tile.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_tile
+	signoff run signoff/ptr_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile
+
+# A release run gives SIGNOFF_RECORD=--record, so that runs/signoff.csv takes the figures of
+# its whole runs.
+SIGNOFF_RECORD ?=
 
 # sign-off of every level
 # Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
@@ -346,7 +350,7 @@ signoff-tile: scan-sim-tile vt-mix-tile views-tile
 # both levels, the hand-off from the ECO databases with the same checks on it, the ECO's
 # sign-off in the same order, and the hand-off's timing against that sign-off.
 .PHONY: signoff
-signoff: four-state signoff-tile signoff-top handoff handoff-checks signoff-eco handoff-agreement
+signoff: four-state signoff-tile signoff-top handoff handoff-checks signoff-eco handoff-agreement crosstalk
 
 # release
 # The release bars of sign-off on the four configurations, tile before top, after make
@@ -380,3 +384,4 @@ function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
 include flow/eco/eco.mk
 include flow/handoff/handoff.mk
+include flow/handoff/crosstalk.mk

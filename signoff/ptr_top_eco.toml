@@ -40,9 +40,8 @@ reason = "the top's own chains are stitched after the first placement, and the t
 # so the closed layout's logic, places, tree and every signal wire must stay as they are.
 [frozen]
 start = "build/ptr_top/final.def"
-keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "a threshold-voltage swap changes no placement or metal"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
+reason = "the threshold-voltage swap changes no cell or wire, and the crosstalk repair after it only sizes cells up, adds buffers beside them and routes those nets again"
 
 # The SRAM models' 1.29 mW of leakage is fixed, so the figure can fall only by the top's
 # own cells (about 0.04 mW before the ECO). The bound is the ECO session's TT result.

@@ -1,8 +1,10 @@
-# leakage recovery
+# leakage recovery and crosstalk repair
 # Cells off the clock network move to a higher threshold voltage by master swap on the
 # closed routed database. The flavours share one footprint and pin shapes, so the wires
-# stay as routed and only the GDS is streamed again.
+# stay as routed. A repair with the router's coupling term in its timing then sizes up and
+# buffers what switching neighbours slow down or hasten, and routes the changed nets again.
 ECO_SCRIPT := flow/eco/vt_swap.tcl
+CROSSTALK_SCRIPT := tools/crosstalk_repair.tcl
 
 # The margins are held in the ECO's own session, whose extraction read the tile's setup
 # 4 to 9 ps below sign-off's and its hold within 0.1 ps.
@@ -13,11 +15,40 @@ ECO_HOLD_MARGIN_PS := 5
 define vt_swap
 mkdir -p $(6)
 ECO_SLOW_LIBS='$(3)' ECO_FAST_LIBS='$(4)' ECO_TYPICAL_LIBS='$(5)' ECO_DB=$(1) ECO_SDC=$(2) \
-ECO_SPEF=$(6)/eco.spef ECO_REPORT=$(6)/leakage.rpt ECO_OUT_DB=$(6)/eco.odb \
+ECO_SPEF=$(6)/eco.spef ECO_REPORT=$(6)/leakage.rpt ECO_OUT_DB=$(6)/vt_swap.odb \
 ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,$(ECO_SCRIPT),$(6)/vt_swap.log)
-cat $(6)/leakage.rpt
+endef
+
+# Margins and guard of the crosstalk repair. The top's hold margin is 0, because its inputs
+# sit within a few picoseconds of their hold limit and each picosecond of margin there cost
+# hundreds of delay cells (750 at 5 ps), and the router's hold agrees with sign-off's within
+# 0.1 ps. The scan guard comes from the flat hierarchy's coupled reading after a repair
+# without it, in which functional paths through the scan ports missed setup by up to 67 ps.
+CROSSTALK_SETUP_MARGIN_PS := 5
+TILE_CROSSTALK_HOLD_MARGIN_PS := 5
+TOP_CROSSTALK_HOLD_MARGIN_PS := 0
+CROSSTALK_SCAN_GUARD_PS := 80
+
+# The tile's repair changes no threshold voltage, since a repair that did raised the tile's
+# leakage by a third, past its goal. The top's leakage is nearly all in its memories, so its
+# repair may use faster flavours. The top keeps its setting that ends the router's noise
+# cures (tools/top_global_place.tcl).
+TILE_CROSSTALK_OPTIONS := -skip_vt_swap
+TOP_CROSSTALK_OPTIONS :=
+TOP_KEPT_PARTS := -noise_cures 0
+
+# $(call crosstalk_repair,constraints,slow libraries,fast libraries,typical libraries,folder,parts kept,hold margin,options)
+define crosstalk_repair
+ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' ECO_TYPICAL_LIBS='$(4)' ECO_DB=$(5)/vt_swap.odb ECO_SDC=$(1) \
+ECO_OUT_DB=$(5)/eco.odb ECO_REPORT=$(5)/leakage.rpt ECO_POWER=$(5)/power_crosstalk.json ECO_KEPT_PARTS='$(6)' \
+ECO_SCAN_GUARD_PS=$(CROSSTALK_SCAN_GUARD_PS) ECO_REPAIR_OPTIONS='$(8)' \
+ECO_SETUP_MARGIN_PS=$(CROSSTALK_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(7) \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+$(call pnr_script,$(CROSSTALK_SCRIPT),$(5)/crosstalk_repair.log)
+grep '^crosstalk repair' $(5)/crosstalk_repair.log
+cat $(5)/leakage.rpt
 endef
 
 # $(call eco_views,libraries,folder): DEF and netlist of the ECO database
@@ -47,10 +78,11 @@ TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) DONT_USE_CE
 eco-tile: $(TILE_ECO)/eco.odb
 
 $(TILE_STAMPS)/eco: $(TILE)/final.odb FORCE
-	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(TILE_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TILE_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
 	$(call vt_swap,$(TILE)/final.odb,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO))
+	$(call crosstalk_repair,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),,$(TILE_CROSSTALK_HOLD_MARGIN_PS),$(TILE_CROSSTALK_OPTIONS))
 	$(call eco_views,$(TILE_SLOW_LIBS),$(TILE_ECO))
 	$(call eco_gds,$(TILE_ECO_FLOW),$(TILE_TOP),$(TILE_ECO))
 	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
@@ -113,10 +145,11 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELL
 eco-top: $(TOP_ECO)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/final.odb $(TILE_ECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(value vt_swap) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
 	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO))
+	$(call crosstalk_repair,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_KEPT_PARTS),$(TOP_CROSSTALK_HOLD_MARGIN_PS),$(TOP_CROSSTALK_OPTIONS))
 	$(call eco_views,$(call top_eco_libs,SS,slow),$(TOP_ECO))
 	$(call eco_gds,$(TOP_ECO_FLOW),ptr_top,$(TOP_ECO))
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
@@ -160,5 +193,5 @@ $(TOP_ECO_VIEWS)/ptr_top.v $(TOP_ECO_VIEWS)/ptr_top.gds: $(TOP_ECO)/eco.odb
 signoff-eco: eco-tile eco-views-tile eco-top
 	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
-	signoff run signoff/ptr_tile_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_tile_eco
-	signoff run signoff/ptr_top_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_top_eco
+	signoff run signoff/ptr_tile_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile_eco
+	signoff run signoff/ptr_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top_eco

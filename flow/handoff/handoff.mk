@@ -52,13 +52,15 @@ $(HANDOFF)/ptr_top/ptr_top_%.sdc: $(TOP_ECO)/eco.odb $(TOP_ECO)/parasitics.spef 
 	$(call handoff_sdc,ptr_top,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(top_view_corner_$(call handoff_corner,$*)),$(TOP_VT)) $(TILE_ECO_VIEWS)/ptr_tile_$(call handoff_corner,$*).lib $(SRAM_LIBS),$(TOP_ECO_LEFS),$(TOP_ECO)/eco.odb)
 
 # manifest
+# Changes under runs/ are records, such as the figures that a release run records, and do
+# not count as local changes.
 $(HANDOFF)/ptr_tile/MANIFEST.txt: $(HANDOFF_TILE_FILES)
-	{ echo "# ptr_tile hand-off from $(TILE_ECO)/eco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	{ echo "# ptr_tile hand-off from $(TILE_ECO)/eco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
 	  cd $(dir $@) && sha256sum $(notdir $^); } > $@
 	cat $@
 
 $(HANDOFF)/ptr_top/MANIFEST.txt: $(HANDOFF_TOP_FILES)
-	{ echo "# ptr_top hand-off from $(TOP_ECO)/eco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	{ echo "# ptr_top hand-off from $(TOP_ECO)/eco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
 	  cd $(dir $@) && sha256sum $(notdir $^); } > $@
 	cat $@
 

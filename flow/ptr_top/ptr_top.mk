@@ -348,4 +348,4 @@ runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
 # tile's run in $(BUILD)/signoff/ptr_tile
 .PHONY: signoff-top
 signoff-top: scan-sim-top vt-mix-top views-top flat-timing $(TOP)/reports/final_clock.rpt
-	signoff run signoff/ptr_top.toml -j $(THREADS) --out $(BUILD)/signoff/ptr_top
+	signoff run signoff/ptr_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top

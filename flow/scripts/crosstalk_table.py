@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Tables of the crosstalk estimate: slack in each reading, and the nets whose delay the
+coupling term changes most, with their class.
+
+A negative coupled reading fails unless signoff/pending lists it under the key
+crosstalk-LEVEL-MODE-CORNER-CHECK (check setup or hold), and a row of such a key under which
+nothing fails is an error too.
+
+A net's delta is the change of its driver's arc into the net plus the change of its wire
+delay, the largest over the driver's arcs and loads, late from the maximum delays and early
+from the minimum delays of the two delay files.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+READINGS = ("plain", "neutral", "coupled", "coupled_fitted")
+VALUE = r"\(\s*([-0-9.]*)\s*:\s*[-0-9.]*\s*:\s*([-0-9.]*)\s*\)|\(\s*\)"
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
+IOPATH = re.compile(r"^\s*\(IOPATH\s+(\((?:posedge|negedge)\s+\S+\)|\S+)\s+(\S+)\s+(.*)$")
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(\S*)\)\s*$")
+
+
+def fail(message):
+    print(f"crosstalk table: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def triples(text, where):
+    values = []
+    for match in re.finditer(VALUE, text):
+        if match.group(0).replace(" ", "") == "()":
+            continue
+        early, late = match.group(1), match.group(2)
+        if early == "" or late == "":
+            fail(f"{where}: delay without early or late value: {text}")
+        values.append((float(early), float(late)))
+    if not values:
+        fail(f"{where}: no delay in {text}")
+    return values
+
+
+def read_delays(path):
+    """Arcs by driver pin, and wires by driver pin, each as (early, late) pairs."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    arcs = {}
+    wires = {}
+    instance = None
+    last = ""
+    with path.open() as lines:
+        for number, line in enumerate(lines, 1):
+            where = f"{path}:{number}"
+            match = INSTANCE.match(line)
+            if match:
+                instance = unescape(match.group(1))
+                continue
+            match = INTERCONNECT.match(line)
+            if match:
+                driver = unescape(match.group(1))
+                load = unescape(match.group(2))
+                wires.setdefault(driver, {})[load] = triples(match.group(3), where)
+                continue
+            match = IOPATH.match(line)
+            if match:
+                if instance is None:
+                    fail(f"{where}: arc outside an instance")
+                output = unescape(match.group(2))
+                pin = f"{instance}/{output}" if instance else output
+                arcs.setdefault(pin, []).append(triples(match.group(3), where))
+                continue
+            if "IOPATH" in line or "INTERCONNECT" in line:
+                fail(f"{where}: line not understood: {line.strip()}")
+            if line.strip():
+                last = line.strip()
+    if not wires or not arcs or last != ")":
+        fail(f"{path} holds no delays or is cut short")
+    return arcs, wires
+
+
+def net_deltas(plain_path, coupled_path):
+    plain_arcs, plain_wires = read_delays(plain_path)
+    coupled_arcs, coupled_wires = read_delays(coupled_path)
+    if plain_arcs.keys() != coupled_arcs.keys() or plain_wires.keys() != coupled_wires.keys():
+        fail(f"{plain_path} and {coupled_path} hold different arcs or wires")
+    deltas = {}
+    # a driver without wires drives no load, so only drivers of wires count
+    for driver in plain_wires:
+        late = []
+        early = []
+        for before, after in zip(plain_arcs.get(driver, []), coupled_arcs.get(driver, [])):
+            for (early_before, late_before), (early_after, late_after) in zip(before, after):
+                late.append(late_after - late_before)
+                early.append(early_after - early_before)
+        arc_late = max(late, default=0.0)
+        arc_early = min(early, default=0.0)
+        wire_late = 0.0
+        wire_early = 0.0
+        for load, before in plain_wires.get(driver, {}).items():
+            after = coupled_wires[driver].get(load)
+            if after is None:
+                fail(f"{coupled_path} has no wire from {driver} to {load}")
+            for (early_before, late_before), (early_after, late_after) in zip(before, after):
+                wire_late = max(wire_late, late_after - late_before)
+                wire_early = min(wire_early, early_after - early_before)
+        deltas[driver] = (arc_late + wire_late, arc_early + wire_early)
+    return deltas
+
+
+def read_classes(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    classes = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{path}:{number}: expected net, class and driver: {line}")
+        net, kind, driver = unescape(fields[0]), fields[1], unescape(fields[2])
+        if driver != "-":
+            classes[driver] = (net, kind)
+    if not classes:
+        fail(f"{path} lists no nets")
+    return classes
+
+
+def read_summary(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 9 or fields[3] != "setup" or fields[6] != "hold":
+            fail(f"{path}:{number}: line not understood: {line}")
+        mode, corner, reading = fields[:3]
+        rows[reading] = (mode, corner, float(fields[4]), int(fields[5]), float(fields[7]), int(fields[8]))
+    missing = [reading for reading in READINGS if reading not in rows]
+    if missing:
+        fail(f"{path} lacks the readings {', '.join(missing)}")
+    return rows
+
+
+def read_pending(path):
+    """Rows of the crosstalk keys in signoff/pending, with their reasons."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    rows = {}
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("crosstalk-"):
+            if len(fields) < 2:
+                fail(f"{path}: {fields[0]} has no reason")
+            rows[fields[0]] = fields[1].strip()
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--summary", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--nets", action="append", default=[], metavar="LEVEL=PLAIN,COUPLED,CLASSES")
+    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    if not args.summary:
+        fail("no summary given")
+
+    lines = []
+    negative = []
+    lines.append("slack by reading (ps, failing endpoints)")
+    lines.append(f"{'level':6} {'mode':6} {'corner':6} {'reading':15} {'setup':>9} {'fail':>5} {'hold':>8} {'fail':>5}")
+    for item in args.summary:
+        level, _, path = item.partition("=")
+        rows = read_summary(Path(path))
+        for reading in READINGS:
+            mode, corner, setup, setup_fails, hold, hold_fails = rows[reading]
+            lines.append(f"{level:6} {mode:6} {corner:6} {reading:15} {setup:9.1f} {setup_fails:5d} {hold:8.1f} {hold_fails:5d}")
+        mode, corner, setup, _, hold, _ = rows["coupled"]
+        plain = rows["plain"]
+        neutral = rows["neutral"]
+        if abs(neutral[2] - plain[2]) > 0.05 or abs(neutral[4] - plain[4]) > 0.05:
+            negative.append((None, f"{level} {mode} {corner}: the neutral aim differs from the plain reading"))
+        for check, value in (("setup", setup), ("hold", hold)):
+            if value < 0:
+                negative.append((f"crosstalk-{level}-{mode}-{corner}-{check}",
+                                 f"{level} {mode} {corner}: coupled {check} {value:.1f} ps"))
+
+    for item in args.nets:
+        level, _, paths = item.partition("=")
+        parts = paths.split(",")
+        if len(parts) != 3:
+            fail(f"--nets {item}: expected three files")
+        deltas = net_deltas(Path(parts[0]), Path(parts[1]))
+        classes = read_classes(Path(parts[2]))
+        rows = []
+        for driver, (late, early) in deltas.items():
+            net, kind = classes.get(driver, (None, None))
+            if net is None:
+                if "/" in driver:
+                    fail(f"{level}: driver {driver} has no net in {parts[2]}")
+                net, kind = driver, "input_port"
+            rows.append((net, kind, late, early))
+        for side, index, reverse in (("late", 2, True), ("early", 3, False)):
+            lines.append("")
+            lines.append(f"{level} {Path(parts[0]).name.split('.')[0]}: {args.count} largest {side} deltas (ps)")
+            for net, kind, late, early in sorted(rows, key=lambda row: row[index], reverse=reverse)[:args.count]:
+                lines.append(f"  {net:50} {kind:18} {late:+8.1f} {early:+8.1f}")
+            totals = {}
+            for net, kind, late, early in rows:
+                value = late if side == "late" else early
+                if (side == "late" and value >= 1.0) or (side == "early" and value <= -1.0):
+                    totals[kind] = totals.get(kind, 0) + 1
+            lines.append(f"  nets over 1 ps by class: " + ", ".join(f"{kind} {count}" for kind, count in sorted(totals.items())))
+
+    pending = read_pending(Path(args.pending))
+    failed = False
+    lines.append("")
+    for key, text in negative:
+        if key in pending:
+            lines.append(f"OPEN {text} ({key}: {pending[key]})")
+        else:
+            lines.append(f"NEGATIVE {text}")
+            failed = True
+    found = {key for key, _ in negative}
+    for key in sorted(set(pending) - found):
+        lines.append(f"STALE {key} is pending, but its reading is not negative")
+        failed = True
+    if not negative:
+        lines.append("every coupled reading is non-negative")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
