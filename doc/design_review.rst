@@ -1,10 +1,15 @@
 Chimango-PTR design review
 ==========================
 
-The plan of the block was reviewed twice, each time by reviewers who had no part in it and
-who worked concrete cases through it. Every fault that they showed is listed
-here with its failing case, its severity, the fix now in the Chimango-PTR specification, and
-the testbench run or sign-off run that covers it.
+The plan of the block was checked by working concrete cases through it step by step, and
+each case that failed is listed here with its severity, the fix now in the Chimango-PTR
+specification, and the testbench run or sign-off run that covers it. The first set of cases
+came with the requirements, from three sides: ordinary operation, limits, errors and mode
+changes, and the budgets (area and pins against the floorplan, timing across boundaries and
+corners, clock and power). The second set was written against the revised plan before the
+first RTL, as traffic and channel scenarios of the loop, the deskew buffers and the
+configuration path. The third set comes from the crosstalk estimate of the release 1.0
+hand-off, one case for each class of net whose coupled delay was read.
 
 First review
 ------------
@@ -152,3 +157,93 @@ Second review
      - The read pauses at a tag until all its writes are issued. The queue holds 8 writes,
        and a write that finds it full is refused and answered by a status word.
      - ``+test=config`` (same-tag bursts, queue full and refusal)
+
+Crosstalk
+---------
+
+Each case is the coupled reading of the router's timer on the release 1.0 hand-off, worst
+slack or largest net delta of the class (crosstalk). Sign-off has no coupling term, so every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Crosstalk as a whole: coupled setup at SS -120.7 ps in the tile, -234.1 ps in the top
+       and -199.0 ps flat, and coupled hold at FF -8.3, -3.6 and -8.7 ps, where sign-off
+       passes.
+     - serious
+     - A crosstalk repair in the ECO of both levels, after the threshold-voltage swap, timed
+       with the coupling term.
+     - ``make crosstalk`` and the ECO sign-off runs (crosstalk, release_1_1)
+   * - X2
+     - Band buses into and over the tiles: deltas up to +137.8 ps late and -84.7 ps early
+       on the top's configuration and sample band registers' nets.
+     - serious
+     - Sized up and buffered along the failing paths by the repair. The deltas themselves
+       stay; no bus was spaced, shielded or moved to another layer.
+     - ``make crosstalk``: top coupled setup +28.7 ps
+   * - X3
+     - Top input and output ports: flat coupled hold -8.7 ps at ``cr_freeze`` and other
+       inputs.
+     - serious
+     - None complete. The levels' readings pass, and the flat hierarchy still misses by up
+       to 4.1 ps at four inputs, whose port reference lies 23 ps before the top's own and
+       whose 65% budget leaves no room for delay.
+     - Open, ``signoff/pending`` rows ``crosstalk-flat-*-fast-hold``
+   * - X4
+     - Scan ports in functional mode: flat coupled setup -67.2 ps from a tile's chain end to
+       ``scan_out[0]`` once the levels were repaired, because both levels' scan ports take
+       the whole 40% budget.
+     - minor
+     - The repair tightens the scan ports' functional budget by 80 ps.
+     - ``make crosstalk``: flat coupled setup +3.6 ps
+   * - X5
+     - Deskew memory paths: deltas up to +135.9 ps late, and coupled hold -3.4 ps at the
+       deskew buffers' write addresses.
+     - serious
+     - Repair of the read and write paths; hold buffers at the memory pins.
+     - ``make crosstalk``: top coupled hold +4.7 ps
+   * - X6
+     - History paths: the largest delta of the block, +169.9 ps late on a net of the
+       history read, and coupled hold -3.6 ps at ``u_history_north`` write data.
+     - serious
+     - As X5.
+     - ``make crosstalk``
+   * - X7
+     - Reset and ``scan_en`` trees: up to 134 reset and 225 ``scan_en`` nets slowed by over
+       1 ps at the top.
+     - minor
+     - None needed. ``scan_en`` is held constant in every sign-off mode and changes only
+       between shift cycles, and the reset is synchronous and timed as data.
+     - ``make crosstalk`` (no failing endpoint on these trees)
+   * - X8
+     - Clock nets: the coupling term gives them no delta.
+     - minor
+     - None. Their coupling is not analysed.
+     - Listed as not analysed in the integration notes, section Crosstalk
+   * - X9
+     - Clock-gate enables: up to +135.3 ps late at the top and -20.6 ps early in the tile.
+     - serious
+     - Repaired with the paths into the gates, which carry a setup check.
+     - ``make crosstalk``
+   * - X10
+     - Tile-internal nets: 12,048 nets slowed by over 1 ps, up to +78.0 ps, and the loop's
+       gradient paths failing by up to 120.7 ps.
+     - serious
+     - The tile's repair sizes up about 3,900 cells and adds 200, with no change of
+       threshold voltage, within the leakage goal.
+     - ``make crosstalk``: tile coupled setup +13.7 ps, hold +5.6 ps
+   * - X11
+     - Glitch noise on quiet nets and coupling between the levels.
+     - serious
+     - None. The router has no glitch report, and each level's parasitics are extracted
+       alone.
+     - Open, listed in the integration notes, section Crosstalk
+

@@ -12,7 +12,9 @@ Chimango-PTR specification, section Port budgets.
 
 Each level is handed off from its leakage-recovery ECO database, which passes a sign-off of
 its own. Every figure below names the run record that gave it. Figures marked
-``release_1_0`` come from the release build of both levels from a clean checkout.
+``release_1_0`` come from the release build of both levels from a clean checkout. Figures
+marked ``release_1_1`` come from the build of release 1.1, in which the ECO of both levels
+ends with a crosstalk repair. Its closed databases are those of release 1.0.
 
 Hand-off views
 --------------
@@ -26,8 +28,8 @@ the origin.
 ==========  ======================  ===========
 Level       Die (um)                Run
 ==========  ======================  ===========
-ptr_tile    67.052 x 67.052         release_1_0
-ptr_top     388.098 x 198.180       release_1_0
+ptr_tile    67.052 x 67.052         release_1_1
+ptr_top     388.098 x 198.180       release_1_1
 ==========  ======================  ===========
 
 The top places its tiles and memories as fixed macros. Positions are the lower left corner of
@@ -161,16 +163,16 @@ Hand-off timing
 session for each level, mode and corner that reads only the level's hand-off netlist, SPEF
 and constraints, the kit's cell libraries and, at the top, the tile's hand-off timing model
 and the memories' Liberty. ``make handoff-agreement`` then compares each session with the ECO
-sign-off run of the level and fails on a difference of more than 2 ps. In release_1_0 every
+sign-off run of the level and fails on a difference of more than 2 ps. In release_1_1 every
 session agreed within 0.1 ps:
 
 ==========  ======  ===================  ===================  ===================
 Level       Mode    SS setup, hold (ps)  TT setup, hold (ps)  FF setup, hold (ps)
 ==========  ======  ===================  ===================  ===================
-ptr_tile    func    +8.8, +27.3          +266.5, +16.7        +400.6, +9.7
-ptr_tile    shift   +1,693.2, +27.3      +1,793.5, +16.7      +1,849.4, +9.7
-ptr_top     func    +13.5, +23.7         +131.4, +18.3        +175.9, +9.0
-ptr_top     shift   +2,523.9, +23.7      +2,668.9, +18.3      +2,748.9, +9.0
+ptr_tile    func    +30.4, +12.6         +288.1, +8.8         +409.9, +6.6
+ptr_tile    shift   +1,692.6, +12.6      +1,793.7, +8.8       +1,849.0, +6.6
+ptr_top     func    +51.9, +17.6         +132.2, +11.4        +179.9, +6.3
+ptr_top     shift   +2,577.3, +17.6      +2,687.7, +11.4      +2,749.0, +6.3
 ==========  ======  ===================  ===================  ===================
 
 The kit's clock gates (``ICGx1_ASAP7_75t_R`` and its other threshold voltages) give their CLK
@@ -183,22 +185,23 @@ libraries in which the arcs of an enabled gate carry no condition (written by ``
 Flat timing links both levels' hand-off netlists, reads the tile's SPEF under each of its
 eight instances, and times each mode at SS and FF with the committed constraints. Mode flow
 reads the functional constraints as the flow does, with ``scan_en`` free under its multicycle
-exception (section Scan). Results of release_1_0:
+exception (section Scan). Results of release_1_1:
 
 ======  ===================  ===================
 Mode    SS setup, hold (ps)  FF setup, hold (ps)
 ======  ===================  ===================
-func    +8.8, +23.7          +183.8, +3.1
-shift   +2,522.1, +23.7      +2,756.7, +3.1
-flow    +8.8, +23.7          +183.8, +3.1
+func    +30.4, +12.6         +187.3, +1.6
+shift   +2,575.9, +12.6      +2,756.1, +1.6
+flow    +30.4, +12.6         +187.3, +1.6
 ======  ===================  ===================
 
-The worst setup lies inside a tile (``u_tile_2``, butterfly), as in the tile's own sign-off.
-In flow mode the paths from ``scan_en`` have +1,882.5 ps of setup at SS and +23.5 ps of hold
-at FF. The worst hold, +3.1 ps at FF, is the top's ``cr_freeze`` input to its register. Flat
-timing counts the port budgets from the mean clock arrival over every register, the tiles'
-included, which is 185.2 ps at FF against the top's own 208.5 ps, so its 0 ps minimum input
-delay comes 23 ps earlier than in the top's sign-off, where every hold path has +9.0 ps or more.
+The worst setup lies inside a tile (``u_tile_2``, Stokes unit), as in the tile's own
+sign-off. In flow mode the paths from ``scan_en`` have +1,881.6 ps of setup at SS and
++23.2 ps of hold at FF. The worst hold, +1.6 ps at FF, is the top's ``cr_freeze[2]`` input to
+its register. Flat timing counts the port budgets from the mean clock arrival over every
+register, the tiles' included, which is 185.3 ps at FF against the top's own 208.7 ps, so its
+0 ps minimum input delay comes 23 ps earlier than in the top's sign-off, where every hold path
+has +6.3 ps or more.
 
 Abstract
 --------
@@ -208,7 +211,7 @@ Signal pins
 
 Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the die from its edge.
 The top has no pin on its north edge. A span gives the first and last pin centre along the
-edge, measured from the die's lower left corner, in the abstracts of the release_1_0 run.
+edge, measured from the die's lower left corner, in the abstracts of the release_1_1 run.
 
 =======  =====================================================================  =====  =====  ================
 Edge     Ports of ``ptr_top``                                                   Layer  Count  Span (um)
@@ -263,7 +266,7 @@ ptr_tile   VSS    M6     horizontal  0.288       13     5.312       y = 1.424
 
 The top's straps run from y = 1.071 um to 197.109 um, and the tile's across its whole width.
 Both nets are pins of direction INOUT. The figures come from the abstracts of the
-release_1_0 run.
+release_1_1 run.
 
 Supply and IR drop
 ------------------
@@ -290,15 +293,15 @@ offsets.
 ==========  ==================================  ==================================  =====  ===========
 Level       VDD drop                            VSS drop                            Limit  Run
 ==========  ==================================  ==================================  =====  ===========
-ptr_tile    0.321% (2.25 mV), at a clock        0.365% (2.55 mV), at a clock        1%     release_1_0
+ptr_tile    0.344% (2.41 mV), at a clock        0.402% (2.81 mV), at a clock        1%     release_1_1
             buffer at (3.78, 35.91)             buffer at (3.67, 36.72)
-ptr_top     1.649% (11.5 mV), at a clock        1.427% (9.99 mV), at deskew         2%     release_1_0
+ptr_top     1.654% (11.6 mV), at a clock        1.428% (10.0 mV), at deskew         2%     release_1_1
             buffer at (5.4, 20.25)              buffer 3 at (29.26, 123.36)
 ==========  ==================================  ==================================  =====  ===========
 
-The drops are percentages of 0.7 V. Added, the two levels drop 1.97% on VDD and 1.79% on VSS
+The drops are percentages of 0.7 V. Added, the two levels drop 2.00% on VDD and 1.83% on VSS
 against 3%. The chip's own drop to the feed points comes on top of that. In the top's figure
-each tile draws the 9.64 mW of its own workload run, each 1R1W memory 3 mW and each
+each tile draws the 10.05 mW of its own workload run, each 1R1W memory 3 mW and each
 single-port memory 5 mW. The memory figures are assumed values (see Memory models).
 
 Clock and port timing
@@ -321,35 +324,36 @@ sit on a port path.
 ==========  ======  ======================  =================================  ===========
 Level       Corner  Mean clock arrival      Largest offset of a port register  Run
 ==========  ======  ======================  =================================  ===========
-ptr_top     SS      347.2 ps                16.8 ps                            release_1_0
-ptr_top     TT      258.9 ps                12.9 ps                            release_1_0
-ptr_top     FF      208.5 ps                14.2 ps                            release_1_0
-ptr_tile    SS      201.3 ps                5.0 ps                             release_1_0
-ptr_tile    TT      139.3 ps                3.1 ps                             release_1_0
-ptr_tile    FF      104.8 ps                3.7 ps                             release_1_0
+ptr_top     SS      347.5 ps                17.0 ps                            release_1_1
+ptr_top     TT      259.1 ps                12.9 ps                            release_1_1
+ptr_top     FF      208.7 ps                14.1 ps                            release_1_1
+ptr_tile    SS      201.9 ps                3.5 ps                             release_1_1
+ptr_tile    TT      139.7 ps                3.1 ps                             release_1_1
+ptr_tile    FF      105.2 ps                3.5 ps                             release_1_1
 ==========  ======  ======================  =================================  ===========
 
 The limit on the offset is 47 ps, 5% of the period. Sign-off gives a register skew at SS of
-37.0 ps for the top and 17.4 ps for the tile, and a clock slew at the register pins at TT of
-37.5 ps and 26.0 ps against a limit of 60 ps (release_1_0).
+36.9 ps for the top and 18.9 ps for the tile, and a clock slew at the register pins at TT of
+37.5 ps and 28.4 ps against a limit of 60 ps (release_1_1).
 
 The clock report of the ECO top times the tree with extracted wires and the 5% derates, with
-the ECO tile's timing views, a session a corner. Its late arrivals (release_1_0) are:
+the ECO tile's timing views, a session a corner. Its late arrivals (release_1_1) are:
 
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
 Group                Sinks  SS (ps)          SS skew  TT (ps)          TT skew  FF (ps)          FF skew
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
-top registers        4,154  345.8 to 386.3   40.5     253.8 to 286.2   32.5     200.8 to 231.0   30.1
-top clock gates      48     177.9 to 312.2   134.3    134.0 to 233.9   99.9     109.6 to 189.5   80.0
-memory clock pins    18     325.1 to 385.4   60.3     239.3 to 286.7   47.4     191.6 to 230.3   38.7
-tile clock pins      8      164.1 to 169.2   5.1      122.1 to 129.8   7.7      97.4 to 107.2    9.7
+top registers        4,154  345.7 to 386.2   40.5     253.7 to 286.0   32.3     200.8 to 230.7   30.0
+top clock gates      48     177.8 to 312.2   134.4    133.9 to 233.8   99.9     109.5 to 189.4   80.0
+memory clock pins    18     325.0 to 385.6   60.6     239.2 to 286.8   47.6     191.5 to 230.3   38.8
+tile clock pins      8      163.8 to 168.8   5.0      122.0 to 129.5   7.5      97.4 to 106.9    9.5
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
 
-The ECO left every cell of the clock network as it was, because the ECO script excludes them.
+The ECO left every cell of the clock network as it was, because the swap excludes them and
+the crosstalk repair is run without the steps that move clock-tree cells.
 The 429 cells of the top's clock network (381 buffers and 48 clock gates) and the 163 of the
 tile's carry the same masters in the closed and the ECO netlists, and sign-off's frozen check
-finds no change to either clock tree. The tile clock pins' arrivals lie within 0.2 ps of the
-closed top's report, which reads the closed tile's views.
+finds no change to either clock tree. The tile clock pins' arrivals lie within 0.6 ps of the
+closed top's report at SS and FF, which reads the closed tile's views.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -430,8 +434,8 @@ Ports                                   Chain                 Flops   Inverting 
 ``scan_in[4k+1]``, ``scan_out[4k+1]``   tile k, chain 1       462     no         tile_handoff
 ``scan_in[4k+2]``, ``scan_out[4k+2]``   tile k, chain 2       461     yes        tile_handoff
 ``scan_in[4k+3]``, ``scan_out[4k+3]``   tile k, chain 3       462     no         tile_handoff
-``scan_in[32]``, ``scan_out[32]``       top, chain 0          830     no         top_handoff, release_1_0
-``scan_in[33]`` to ``scan_in[36]``,     top, chains 1 to 4    831     yes        top_handoff, release_1_0
+``scan_in[32]``, ``scan_out[32]``       top, chain 0          830     no         top_handoff, release_1_1
+``scan_in[33]`` to ``scan_in[36]``,     top, chains 1 to 4    831     yes        top_handoff, release_1_1
 ``scan_out[33]`` to ``scan_out[36]``
 ======================================  ====================  ======  =========  =============================
 
@@ -447,8 +451,8 @@ In shift, ``scan_en`` is held at 1, every scan flop takes its scan input and eve
 is open. The scan ports have 40% of the 5 ns period, 2,000 ps, outside the block. ``scan_in``
 may therefore change from 0 ps to 2,000 ps after the mean register arrival, and ``scan_out``
 settles no later than 2,970 ps after it (the period less 2,000 ps and the 30 ps setup
-uncertainty) and holds until the next edge. In shift the ECO top has +2,520.5 ps of setup at
-SS, on a path from ``scan_in[16]``, and +9.0 ps of hold at FF (release_1_0).
+uncertainty) and holds until the next edge. In shift the ECO top has +2,577.3 ps of setup at
+SS, on a path from ``scan_in[16]``, and +6.3 ps of hold at FF (release_1_1).
 
 Changing scan_en
 ~~~~~~~~~~~~~~~~
@@ -482,8 +486,8 @@ shift edge at the functional period is therefore not covered. With ``scan_en`` s
 capture edges may follow each other at 941 ps, which the functional mode's sign-off covers.
 Sign-off holds ``scan_en`` constant in both modes, so these transitions are timed only by the
 flow's constraints. Flat timing of the hand-off in that mode, with the ECO tiles inside the
-ECO top, gives the paths from ``scan_en`` +1,882.5 ps of setup at SS and +23.5 ps of hold at
-FF (release_1_0). ``scan_en`` must be held at 0 in the
+ECO top, gives the paths from ``scan_en`` +1,881.6 ps of setup at SS and +23.2 ps of hold at
+FF (release_1_1). ``scan_en`` must be held at 0 in the
 functional mode.
 
 Shift simulation
@@ -492,7 +496,7 @@ Shift simulation
 The shift simulation traces every chain through the hand-off netlists of the top and the tile,
 then holds ``scan_en`` and ``rst_n`` at 1 and the functional inputs at 0, shifts a random
 pattern through all 37 chains at 5 ns without cell delays, and reads every bit back: 42,609
-bits with none wrong (release_1_0), as on the closed netlists (top_handoff). The tile's own
+bits with none wrong (release_1_1), as on the closed netlists (top_handoff). The tile's own
 four chains are simulated alone too, 1,854 bits. It simulates no capture and no change of
 ``scan_en``.
 
@@ -500,10 +504,14 @@ Leakage-recovery ECO
 --------------------
 
 The ECO swaps cells off the clock network to a higher threshold voltage on each level's
-closed, routed database, with no change to placement or metal, and holds setup and hold at
-5 ps or more at SS and FF in its own session. The figures below are sign-off's, with TT
-leakage from the workload run, except the threshold-voltage mix, which the project's own
-count gives over every kit cell of the netlist.
+closed, routed database, and the swap holds setup and hold at 5 ps or more at SS and FF in
+its own session. The ECO now also runs a crosstalk repair after the swap, which sizes up
+cells, adds buffers and reroutes their nets, so placement and metal change as well. The clock
+network, pins and outline stay as they were, and the details of the repair are in the run
+record crosstalk. In the top the repair returns some swapped cells to a lower threshold
+voltage, which raises the top's SLVT share from 0.1% after the swap to 0.5%. The figures below
+are sign-off's, with TT leakage from the workload run, except the threshold-voltage mix, which
+the project's own count gives over every kit cell of the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -516,50 +524,63 @@ count gives over every kit cell of the netlist.
      - ``ptr_top`` ECO
    * - TT leakage
      - 0.0543 mW
-     - 0.0298 mW
+     - 0.0365 mW
      - 1.294 mW
-     - 1.292 mW
+     - 1.294 mW
    * - SLVT, LVT, RVT (limit SLVT 35%, RVT 30%)
      - 28.6%, 28.2%, 43.2%
-     - 13.5%, 14.3%, 72.2%
+     - 13.4%, 14.2%, 72.4%
      - 0.8%, 6.6%, 92.6%
-     - 0.1%, 2.0%, 97.9%
+     - 0.5%, 3.2%, 96.2%
    * - cells moved to a higher threshold voltage
      - 
      - 6,684 of 10,850
      - 
      - 1,093 of 1,108
+   * - cells added by the crosstalk repair
+     - 
+     - 200
+     - 
+     - 1,017
+   * - placed cells
+     - 19,842
+     - 20,042
+     - 20,405
+     - 21,422
    * - setup, func, SS
      - +30.1 ps
-     - +8.8 ps
+     - +30.4 ps
      - +43.4 ps
-     - +13.5 ps
+     - +51.9 ps
    * - setup, func, FF
      - +404.1 ps
-     - +400.6 ps
+     - +409.9 ps
      - +175.9 ps
-     - +175.9 ps
+     - +179.9 ps
    * - hold, func, SS
      - +27.4 ps
-     - +27.3 ps
+     - +12.6 ps
      - +23.9 ps
-     - +23.7 ps
+     - +17.6 ps
    * - hold, func and shift, FF
      - +9.7 ps
-     - +9.7 ps
+     - +6.6 ps
      - +9.0 ps
-     - +9.0 ps
+     - +6.3 ps
    * - total power, workload at TT
      - 9.88 mW
-     - 9.64 mW
+     - 10.05 mW
      - 182.0 mW
-     - 180.1 mW
+     - 183.7 mW
 
-The run is leakage_eco, except the top's setup at FF and the closed top's hold at SS
-(release_1_0). Of the top's leakage, 1.289 mW is that of the ten memory models, which the
-ECO cannot change, so the top's own cells fall from about 0.005 to 0.003 mW. The tiles' leakage is not in the
-top's figure, because the tile's timing views carry none. With its eight ECO tiles, the block
-leaks about 1.53 mW at TT, against 1.73 mW with the closed tiles (leakage_eco).
+The ECO columns come from release_1_1. The closed columns come from leakage_eco, except the
+top's setup at FF and hold at SS and the placed cells (release_1_0). Of the top's leakage,
+1.289 mW is that of the ten memory models, which the ECO cannot change, so the top's own cells
+fall from about 0.0052 to 0.0046 mW. The swap alone had brought the tile to 0.0298 mW and the
+top to 1.292 mW (leakage_eco), and the repair's added and resized cells take back part of
+that saving. The tiles' leakage is not in the top's figure, because the tile's timing views
+carry none. With its eight ECO tiles, the block leaks about 1.59 mW at TT, against 1.73 mW with
+the closed tiles (release_1_1, leakage_eco).
 
 Memory models
 -------------
@@ -569,12 +590,12 @@ macros are abstracts with a typical-only Liberty view and no GDS. Every figure t
 them is an estimate, and the chip must analyse these again with the memories' final views:
 
 * Timing on paths to and from the memories, at every corner. The typical view stands in at SS
-  and FF with a derate of 10% in place of 5%. The top's worst hold at FF (+9.0 ps) ends at a
-  write address pin of a deskew buffer, and the hold repair at every memory input, which
-  needs about 50 ps, was judged against the typical view.
-* The top's power of 180.1 mW and its TT leakage of 1.292 mW, of which 1.289 mW is the
+  and FF with a derate of 10% in place of 5%. The top's worst hold at FF on a memory path
+  (+18.6 ps) ends at a write data pin of a deskew buffer, and the hold repair at every memory
+  input, which needs about 50 ps, was judged against the typical view.
+* The top's power of 183.7 mW and its TT leakage of 1.294 mW, of which 1.289 mW is the
   leakage that the memory models state (128.9 uW each).
-* The top's IR drop of 1.649% on VDD and 1.427% on VSS, which assumes 3 mW for each 1R1W
+* The top's IR drop of 1.654% on VDD and 1.428% on VSS, which assumes 3 mW for each 1R1W
   memory and 5 mW for each single-port memory. The worst VSS point lies at a deskew buffer
   and the worst VDD point in the west region beside them.
 * DRC and LVS at the memories, which both decks took as black boxes given by their LEF pins.
@@ -588,18 +609,57 @@ Not analysed or checked
 Crosstalk
 ~~~~~~~~~
 
-No crosstalk analysis was run at either level, and sign-off has no such check. The top runs
-without the router's crosstalk repairs, which had buffered every band bus into and over the
-tiles (top_buffers). Each outer band carries its row's sample, configuration, freeze, lock and
-history wiring in parallel along the width of the die. The chip's noise and delta-delay
-analysis must cover the block.
+Sign-off has no coupling term. The block's crosstalk was estimated with the router's timer,
+whose coupling term times late and early edges against the switching neighbours whose
+windows overlap them, and every figure here is that estimate (crosstalk). ``make crosstalk``
+times each level's hand-off database and the flat hierarchy plain and coupled, from the
+hand-off parasitics, and fails on a negative coupled reading that ``signoff/pending`` does
+not list.
+
+On the release 1.0 hand-off the coupled reading missed setup at SS by 120.7 ps in the tile
+and 234.1 ps in the top, and hold at FF by 8.3 and 3.6 ps. The largest deltas sat on the
+top's band buses into the tiles and on its history and deskew paths, up to +170 ps late and
+-85 ps early on a single net; inside the tile they reached +78 and -59 ps. The ECO of each
+level now ends with a crosstalk repair that times the coupled reading and sizes up and
+buffers the paths that it breaks. Its scan guard tightens the scan ports' functional budget
+by 80 ps during the repair, because the tile's and the top's scan ports each take the full
+40% budget and leave none to the top's scan wiring between them.
+
+==========  ======  ===================  ===================  ===========
+Level       Mode    SS setup (ps)        FF hold (ps)         Run
+==========  ======  ===================  ===================  ===========
+ptr_tile    func    +13.7                +5.6                 release_1_1
+ptr_tile    shift   +1,591.6             +5.6                 release_1_1
+ptr_top     func    +28.7                +4.7                 release_1_1
+ptr_top     shift   +2,532.4             +4.7                 release_1_1
+flat        func    +3.6                 -4.1                 release_1_1
+flat        shift   +2,478.8             -4.1                 release_1_1
+==========  ======  ===================  ===================  ===========
+
+The flat hierarchy's coupled hold misses by up to 4.1 ps at four top inputs
+(``cr_freeze[7]``, ``cr_freeze[2]``, ``cr_freeze[1]`` and one ``in_data`` bit). Flat timing
+counts port budgets from a reference 23 ps earlier than the top's hand-off constraints, at
+which these inputs have +4.7 ps of coupled hold. The freeze inputs' 65% budget leaves them
+20 to 30 ps of coupled setup, and the tries to pad their hold broke it. The chip's own noise
+analysis should check these four inputs with its real input timing.
+
+Not analysed:
+
+* Glitch noise on quiet nets, for which the router has no report.
+* Coupling between the levels. Each level's parasitics come from its own extraction, so the
+  top's M7 wires over the tiles and the tiles' M6 wires under them couple in neither.
+* Clock nets, to which the router's term gives no delta.
+
+The router's term does not follow the extracted couplings, and on two long wires it slowed a
+wire by as much as its own plain delay (crosstalk), so its figures are likely pessimistic.
+The chip's delta-delay and noise analysis must cover the block.
 
 DRC
 ~~~
 
 The kit has no sign-off deck. Sign-off runs the flow's deck of 258 rules on a sample of the
 die's windows of 10 um, and judges only the rules that stock blocks keep. On the ECO databases
-the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_0). The other
+the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_1). The other
 13 and 624 windows, about a quarter of the tile and four fifths of the top, were not checked.
 No marker was found outside the classes below, which stock blocks also break and which
 sign-off does not judge.
@@ -610,22 +670,23 @@ Rule                Check                                                  Tile 
 V7.M8.AUX.2         V7 as wide as M8 across it                                       65,359
 V4.M5.AUX.2         V4 as wide as M5 across it                             6,270     20,683
 V6.M7.AUX.2         V6 as wide as M7 across it                                       14,980
-V5.M6.AUX.2         V5 as wide as M6 across it                             2,684     10,683
+V5.M6.AUX.2         V5 as wide as M6 across it                             3,852     11,390
 V2.M3.AUX.2         V2 as wide as M3 across it                             3,135     8,873
-M1.S.2              M1 spacing                                             1,373     3,980
-LIG.S.4-5           LIG spacing                                            1,350     3,934
-M4.S.5              M4 parallel run length on adjacent tracks              899       1,190
+M1.S.2              M1 spacing                                             1,364     4,000
+LIG.S.4-5           LIG spacing                                            1,162     3,797
+M4.S.5              M4 parallel run length on adjacent tracks              1,215     1,556
 LIG.LISD.S.7        LIG to LISD corner spacing                             32        806
-M5.S.5              M5 parallel run length on adjacent tracks              82        335
+M5.S.5              M5 parallel run length on adjacent tracks              198       400
 V0.S.1              V0 spacing                                             24        247
-GATE.S.1            gate pitch                                             11        33
-M4.S.3              M4 tip-to-tip spacing on adjacent tracks               12        22
-M4.S.4              M4 tip-to-tip spacing on adjacent tracks               6         12
-total                                                                      15,878    131,137
+GATE.S.1            gate pitch                                             11        44
+M4.S.3              M4 tip-to-tip spacing on adjacent tracks               19        23
+M4.S.4              M4 tip-to-tip spacing on adjacent tracks               5         11
+total                                                                      17,287    132,169
 ==================  =====================================================  ========  ========
 
 The top's windows include its tiles' layout. The via rules come mostly from the supply grid's
-via stacks (tile_signoff, top_signoff). The closed databases gave the same counts.
+via stacks (tile_signoff, top_signoff). The closed databases gave markers in the same classes,
+15,878 in the tile and 131,137 in the top (release_1_0).
 
 Other items
 ~~~~~~~~~~~
@@ -658,10 +719,11 @@ Other items
        or fault coverage was generated.
    * - Equivalence
      - Every comparison holds ``scan_en`` at 0 and leaves the ``scan_out`` ports out. The
-       tile's final netlist against its RTL is not a full proof in sign-off, where 731 of
-       5,636 compare points rest on 64 random runs of 20,000 cycles. Continuous integration
-       proves each level's netlist after global placement equal to its RTL, and sign-off
-       proves the final netlist of each level equal to its synthesized netlist.
+       tile's final netlist against its RTL is not a full proof in sign-off, where 724 of
+       5,636 compare points rest on 64 random runs of 20,000 cycles (release_1_1).
+       Continuous integration proves each level's netlist after global placement equal to
+       its RTL, and sign-off proves the final netlist of each level equal to its synthesized
+       netlist.
    * - Power
      - Activity comes from the workload run without cell delays, so glitch power is left out.
    * - Clock-domain crossings
