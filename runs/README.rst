@@ -29,6 +29,16 @@ release_1_0            792ee41  top     sign-off        +43.4      0      +9.0  
 release_1_0            792ee41  tile    ECO hand-off    +8.8       0      +9.7        0         0      SIGNOFF PASS
 release_1_0            792ee41  top     ECO hand-off    +13.5      0      +9.0        0         0      SIGNOFF PASS
 release_1_0            792ee41  top     flat, hand-off  +8.8       0      +3.1        n/a       n/a    155,893 cells
+crosstalk              792ee41  tile    coupled, 1.0    -120.7     n/a    -8.3        n/a       n/a    estimate, 432 ends
+crosstalk              792ee41  top     coupled, 1.0    -234.1     n/a    -3.6        n/a       n/a    estimate, 393 ends
+crosstalk              f94fb16  tile    ECO sign-off    +30.4      0      +6.6        0         0      20,042 cells, PASS
+crosstalk              f94fb16  top     ECO sign-off    +51.9      0      +6.3        0         0      21,422 cells, PASS
+crosstalk              f94fb16  flat    coupled         +3.6       n/a    -4.1        n/a       n/a    estimate, pending
+release_1_1            f94fb16  tile    sign-off        +30.1      0      +9.7        0         0      SIGNOFF PASS
+release_1_1            f94fb16  top     sign-off        +43.4      0      +9.0        0         0      SIGNOFF PASS
+release_1_1            f94fb16  tile    ECO hand-off    +30.4      0      +6.6        0         0      SIGNOFF PASS
+release_1_1            f94fb16  top     ECO hand-off    +51.9      0      +6.3        0         0      SIGNOFF PASS
+release_1_1            f94fb16  top     flat, hand-off  +30.4      0      +1.6        n/a       n/a    181,758 kit cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the
