@@ -78,6 +78,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# No repair at global route: setup is met there before it runs, and its estimate of the
+# clock read every tree stage 20 to 30% slower than extraction, so its hold repair padded
+# paths that sign-off passes by 50 ps and more (3,520 cells in release 1.1). The hold
+# misses that routing leaves are mended after detailed routing on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # clock tree
 # One register tree of BUFx12-class buffers from the south pin up the middle column
@@ -91,6 +96,9 @@ export CTS_ARGS = \
 	-max_skew 30 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+# The freeze registers' own clock buffers are fed this many levels above their leaves.
+# Two levels put them 80 ps before the mean arrival at SS, past the 47 ps window.
+export FREEZE_CLOCK_LEVELS ?= 1
 
 # GDS
 # The tile's layout comes from its own GDS. The memories are abstracts without a layout.

@@ -74,6 +74,71 @@ dict for {name pins} $memories {
   }
   utl::info FLW 933 "$name on [$buffer getName], fed from [$source getName]"
 }
+# freeze registers onto a branch of their own
+# The carrier-recovery freeze inputs enter on the east edge and are captured by eight
+# registers that the tree builder puts on its deepest leaves there. Their budget leaves
+# the least hold of any input: a 0 ps minimum delay against the reference register, with
+# the capture clock late at every corner and no common-path credit against a reference
+# pin. Hold buffers can't cure it, since the same paths have the least setup of any input
+# (65% of the period outside). The registers get a buffer of their own, fed from the net
+# FREEZE_CLOCK_LEVELS levels above their leaf, so that they are clocked earlier than the
+# registers around them by about a buffer delay: hold gains and setup pays the same.
+set freeze_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match cr_freeze* [$bterm getName]]} continue
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "D"} {
+        lappend freeze_registers $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $freeze_registers] != 8} {
+  utl::error FLW 934 "found [llength $freeze_registers] freeze registers, not 8"
+}
+# One buffer for the registers of each leaf, beside them, since the registers lie at the
+# north and the south end of the edge.
+set groups [dict create]
+foreach inst $freeze_registers {
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set count 0
+dict for {leaf members} $groups {
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [[$inst findITerm CLK] getAvgXY] - px py
+    set x [expr {$x + $px / double([llength $members])}]
+    set y [expr {$y + $py / double([llength $members])}]
+  }
+  set source [$block findNet $leaf]
+  for {set level 0} {$level < $::env(FREEZE_CLOCK_LEVELS) && [dict exists $parent [$source getName]]} {incr level} {
+    set source [dict get $parent [$source getName]]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_freeze_$count]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block clkbuf_freeze_${count}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach inst $members {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+  utl::info FLW 935 "[llength $members] freeze registers of $leaf on [$buffer getName], fed from [$source getName]"
+  incr count
+}
+
 global_connect
 detailed_placement
 

@@ -30,6 +30,9 @@ top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_O
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(1)'
 TOP_FLOW = $(call top_flow,$(DONT_USE))
 TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
+# hold margin of the routed repair, against the router's own extraction; the repair pads
+# well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow)
+TOP_ROUTED_HOLD_MARGIN_PS := 0
 TOP_FLOW_INPUTS := $(TOP_CONFIG) $(TOP_SDC) tools/tools.mk flow/ptr_top/outline.py \
 	$(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
 
@@ -109,13 +112,18 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_HOLD_FLOW) do-cts
 	$(call top_views,cts,4_cts,4_cts)
 
-# global and detailed routing, with filler cells
+# global and detailed routing, with filler cells, then the routed hold repair
 $(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS),$(TOP_HOLD_DONT_USE))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl,$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS))
 
 $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_restore,cts,4_cts,4_cts)
 	$(TOP_HOLD_FLOW) do-route
+	ROUTED_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS)' \
+	ROUTED_FAST_LIBS='$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS)' \
+	ROUTED_DB=$(TOP_RESULTS)/5_route.odb ROUTED_SDC=$(TOP_RESULTS)/5_route.sdc \
+	ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(call pnr_script,tools/routed_hold.tcl,$(TOP)/logs/routed_hold.log)
 	$(call top_views,route,5_route,5_route)
 
 # final report and GDS, merged with the tile's own
@@ -349,3 +357,22 @@ runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
 .PHONY: signoff-top
 signoff-top: scan-sim-top vt-mix-top views-top flat-timing $(TOP)/reports/final_clock.rpt
 	signoff run signoff/ptr_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top
+
+# input hold report
+# Hold delay cells of the closed top by class, and the hold budget of sample paths term by
+# term, at SS and FF, with the parasitics of the top's last sign-off run (make signoff-top
+# first). Timed in OpenROAD from the DEF, as sign-off times it.
+input_hold_lib_corner_SS := slow
+input_hold_lib_corner_FF := fast
+.PHONY: input-hold
+input-hold: $(TOP)/reports/input_hold_SS.rpt $(TOP)/reports/input_hold_FF.rpt
+
+$(TOP)/reports/input_hold_%.rpt: $(TOP)/final.def $(BUILD)/signoff/ptr_top/parasitics/%.spef flow/ptr_top/input_hold.tcl \
+		$(call timing_libs,SS,$(TOP_VT)) $(call timing_libs,FF,$(TOP_VT))
+	mkdir -p $(dir $@)
+	HOLD_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(TILE_VIEWS)/ptr_tile.lef' \
+	HOLD_LIBS='$(call timing_libs,$*,$(TOP_VT)) $(TILE_VIEWS)/ptr_tile_$(input_hold_lib_corner_$*).lib $(SRAM_LIBS)' \
+	HOLD_DEF=$(TOP)/final.def HOLD_SPEF=$(BUILD)/signoff/ptr_top/parasitics/$*.spef \
+	HOLD_SDC=$(TOP_SDC) HOLD_CORNER=$* \
+	openroad -no_init -no_splash -exit flow/ptr_top/input_hold.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^\[\|^Warning' $@.log > $@
