@@ -91,12 +91,14 @@ $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
 # Taken from a DEF by OpenROAD's extractor, as sign-off takes them. The router's own
 # extraction read the ECO tile's setup 4 ps below sign-off's, so the views and the hand-off
 # constraints are written against these. The kit has one set of rules, so every corner gets
-# the same parasitics.
+# the same parasitics. The header's date is emptied, so that two builds of one layout give
+# the same file.
 # $(call extract_spef,def,abstracts,libraries,parasitics,log)
 define extract_spef
 EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_LIBS='$(3)' EXTRACT_SPEF=$(4) \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 openroad -no_init -threads $(THREADS) -exit flow/scripts/extract_parasitics.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+python3 flow/scripts/spef_clear_date.py $(4)
 endef
 
 # views of the ECO tile
@@ -109,7 +111,7 @@ TILE_ECO_VIEW_FILES := $(addprefix $(TILE_ECO_VIEWS)/ptr_tile,.lef .v .gds \
 .PHONY: eco-views-tile
 eco-views-tile: $(TILE_ECO_VIEW_FILES)
 
-$(TILE_ECO)/parasitics.spef: $(TILE_ECO)/eco.odb flow/scripts/extract_parasitics.tcl
+$(TILE_ECO)/parasitics.spef: $(TILE_ECO)/eco.odb flow/scripts/extract_parasitics.tcl flow/scripts/spef_clear_date.py
 	mkdir -p $(TILE_ECO)/view_logs
 	$(call extract_spef,$(TILE_ECO)/eco.def,$(TILE_LEFS),$(TILE_SLOW_LIBS),$@,$(TILE_ECO)/view_logs/extract.log)
 
@@ -164,7 +166,7 @@ TOP_ECO_LEFS = $(TILE_LEFS) $(TILE_ECO_VIEWS)/ptr_tile.lef $(SRAM_LEFS)
 .PHONY: eco-views-top
 eco-views-top: $(TOP_ECO_VIEW_FILES)
 
-$(TOP_ECO)/parasitics.spef: $(TOP_ECO)/eco.odb $(TILE_ECO_VIEWS)/ptr_tile.lef flow/scripts/extract_parasitics.tcl
+$(TOP_ECO)/parasitics.spef: $(TOP_ECO)/eco.odb $(TILE_ECO_VIEWS)/ptr_tile.lef flow/scripts/extract_parasitics.tcl flow/scripts/spef_clear_date.py
 	mkdir -p $(TOP_ECO)/view_logs
 	$(call extract_spef,$(TOP_ECO)/eco.def,$(TOP_ECO_LEFS),$(call top_eco_libs,SS,slow),$@,$(TOP_ECO)/view_logs/extract.log)
 
