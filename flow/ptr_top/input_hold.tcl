@@ -60,20 +60,18 @@ proc output_net {inst} {
   return NULL
 }
 
-# The source of a delay cell: the driver ahead of its chain. A port buffer counts as its port.
+# The source of a delay cell: the driver ahead of its chain, through any buffers and
+# inverters, so that a chain behind a port buffer counts as its port.
 proc chain_source {inst} {
   set net [input_net $inst]
   while {1} {
     lassign [driver_of $net] kind what
-    if {$kind eq "inst" && [is_delay_cell $what]} {
+    if {$kind eq "inst" && ([is_delay_cell $what] || [regexp {^(BUF|HB|INV|CKINV)} [[$what getMaster] getName]])} {
       set net [input_net $what]
-      continue
-    }
-    if {$kind eq "inst" && [string match input* [$what getName]]} {
-      lassign [driver_of [input_net $what]] kind2 what2
-      if {$kind2 eq "port"} {
-        return [list port $what2]
+      if {$net eq "NULL"} {
+        return [list inst $what]
       }
+      continue
     }
     return [list $kind $what]
   }
@@ -257,7 +255,7 @@ proc budget {pin_name} {
         if {[string match "*input external delay*" $rest]} {
           set launch $previous
           set external $increment
-        } elseif {$launch eq "" && $name eq "$start/CLK"} {
+        } elseif {$launch eq "" && [string first "$start/" $name] == 0} {
           set launch $time
         }
         if {[regexp {^hold[0-9]+/A$} $name] && $cells_in eq ""} {
