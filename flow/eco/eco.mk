@@ -21,14 +21,14 @@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,$(ECO_SCRIPT),$(6)/vt_swap.log)
 endef
 
-# Margins and guard of the crosstalk repair. The top's hold margin is 0, because its inputs
-# sit within a few picoseconds of their hold limit and each picosecond of margin there cost
-# hundreds of delay cells (750 at 5 ps), and the router's hold agrees with sign-off's within
-# 0.1 ps. The scan guard comes from the flat hierarchy's coupled reading after a repair
+# Margins and guard of the crosstalk repair. Both levels keep 5 ps of hold. Flat timing
+# counts the top's port budgets from a reference about 23 ps earlier than the top's own, and
+# with a 0 ps margin the hand-off's flat hold at FF missed by 0.8 ps on cr_freeze[2]. The
+# scan guard comes from the flat hierarchy's coupled reading after a repair
 # without it, in which functional paths through the scan ports missed setup by up to 67 ps.
 CROSSTALK_SETUP_MARGIN_PS := 5
 TILE_CROSSTALK_HOLD_MARGIN_PS := 5
-TOP_CROSSTALK_HOLD_MARGIN_PS := 0
+TOP_CROSSTALK_HOLD_MARGIN_PS := 5
 CROSSTALK_SCAN_GUARD_PS := 80
 
 # The tile's repair changes no threshold voltage, since a repair that did raised the tile's
