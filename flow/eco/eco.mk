@@ -31,12 +31,12 @@ TILE_CROSSTALK_HOLD_MARGIN_PS := 5
 TOP_CROSSTALK_HOLD_MARGIN_PS := 5
 CROSSTALK_SCAN_GUARD_PS := 80
 
-# The tile's repair changes no threshold voltage, since a repair that did raised the tile's
-# leakage by a third, past its goal. The top's leakage is nearly all in its memories, so its
-# repair may use faster flavours. The top keeps its setting that ends the router's noise
+# Neither repair changes a threshold voltage. One that did raised the tile's leakage by a
+# third, past its goal, and took the top's to 1.2999 mW against its goal of 1.30 mW (clean
+# build of efa4f6b, SLVT 2.6%). The top keeps its setting that ends the router's noise
 # cures (tools/top_global_place.tcl).
 TILE_CROSSTALK_OPTIONS := -skip_vt_swap
-TOP_CROSSTALK_OPTIONS :=
+TOP_CROSSTALK_OPTIONS := -skip_vt_swap
 TOP_KEPT_PARTS := -noise_cures 0
 
 # $(call crosstalk_repair,constraints,slow libraries,fast libraries,typical libraries,folder,parts kept,hold margin,options)
