@@ -9,7 +9,9 @@ changes, and the budgets (area and pins against the floorplan, timing across bou
 corners, clock and power). The second set was written against the revised plan before the
 first RTL, as traffic and channel scenarios of the loop, the deskew buffers and the
 configuration path. The third set comes from the crosstalk estimate of the release 1.0
-hand-off, one case for each class of net whose coupled delay was read.
+hand-off, one case for each class of net whose coupled delay was read. The fourth set was
+worked through the release 1.2 top's hold plan against the sign-off reports of a work build,
+after that build was made.
 
 First review
 ------------
@@ -247,3 +249,167 @@ figure is an estimate.
        alone.
      - Open, listed in the integration notes, section Crosstalk
 
+Input hold
+----------
+
+These cases were worked through the release 1.2 top's hold plan against the sign-off reports
+of a work build of it and of release 1.1. They were worked after that build was made, not
+before. Hold is read at FF and setup at SS unless a row says otherwise, and figures at memory
+pins are estimates because the timing views of the memories are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The closed top at every corner. Setup is +57.1 ps at SS, +137.7 ps at TT and
+       +177.9 ps at FF, and hold is +25.7, +15.2 and +5.7 ps. The top holds 2,396 delay cells
+       against 5,397 in release 1.1.
+     - none
+     - None needed.
+     - Sign-off slack, setup and hold at SS, TT and FF, and ``make input-hold``
+   * - H2
+     - Hold of the freeze inputs. ``cr_freeze[1]`` has the least, +6.9 ps, against -11.0 ps
+       on the first attempt without the move. Its capture clock arrives 6.5 ps earlier, the
+       library hold time is 4.3 ps lower at a clock slew of 7.7 ps instead of 24.5 ps, and
+       the data path is 7.4 ps slower. Each new buffer sits at the depth of the leaf that it
+       replaces, so the move gains only 0.3 to 5.1 ps of arrival per register.
+     - none
+     - None needed.
+     - Sign-off slack, hold/func/FF and hold/shift/FF
+   * - H3
+     - Setup of the freeze inputs at SS. ``cr_freeze[3]`` has +57.1 ps, the worst setup of
+       the top (release 1.1 +43.4 ps, and +51.9 ps after its ECO). The first attempt had
+       +62.2 ps there, and the register is now clocked 5.1 ps earlier, which is what the move
+       costs. The coupled reading was not taken (H14).
+     - none
+     - None needed.
+     - Sign-off slack, setup/func/SS
+   * - H4
+     - Port-register window for the freeze registers, 47 ps either side of the mean. The
+       earliest lies 17.3 ps before the mean at SS (``freeze[1]``), 12.0 ps at TT and 8.6 ps
+       at FF. Fed two levels up, ``freeze[1]`` lay 80.4 ps before it at SS and 58.0 ps at TT,
+       which failed. In shift the window is 250 ps.
+     - none
+     - None needed. The buffers stay one level up.
+     - Sign-off clocks, port_skew/func and port_skew/shift at SS, TT and FF
+   * - H5
+     - Port-register window for the 522 west capture registers. They lie from 15.1 ps before
+       to 12.7 ps after the mean at SS, 9.0 ps before to 13.7 ps after at TT, and 5.6 ps
+       before to 15.1 ps after at FF. The worst port register of the layout is
+       ``u_freeze_lock.cr_lock[4]``, 20.2 ps early at SS.
+     - none
+     - None needed.
+     - Sign-off clocks, port_skew/func/SS, TT and FF
+   * - H6
+     - The mean when the eight freeze registers move. It is taken over the 4,154 register
+       clock pins of the top, and each register moves it by 1/4,154 of its shift. The
+       one-level move (28 ps summed over the eight at SS) shifts it by under 0.01 ps, and the
+       two-level one (407 ps) by about 0.1 ps. The reference register and all other port
+       budgets stay put.
+     - none
+     - None needed.
+     - Sign-off clocks, mean clock arrival at SS, TT and FF
+   * - H7
+     - A larger group, all 522 west capture registers with the deskew write clocks. It moves
+       the mean by 12.6% of its shift, and all other port budgets lose that much. Two levels
+       up, the freeze registers moved 34 to 72 ps at SS and 18 to 46 ps at FF. Such a move
+       would shift the mean by 4.3 to 9.0 ps at SS and 2.3 to 5.8 ps at FF, take up to
+       5.8 ps of the 6.9 ps at ``cr_freeze[1]``, and put the earliest west register 45 to
+       78 ps early at SS, past the window for any move above 36.5 ps. The write clocks would
+       have to follow, because deskew write data keeps only 15.2 ps at FF, yet ``wclk`` and
+       ``rclk`` of each memory share one buffer.
+     - none
+     - Not a fix for the input bits. The group stays at the eight freeze registers.
+     - Sign-off clocks, port_skew/func/SS, and sign-off slack, hold/func/FF
+   * - H8
+     - The 50 ps hold at the inputs of the re-hung memories. Deskew write data from
+       ``u_feeder.word_data`` keeps +15.2 ps (release 1.1 +18.6 ps), the worst deskew pin
+       +12.3 ps (``raddr_in[5]`` of ``g_buffer[6]``), and history write data +13.4 ps at
+       ``u_history_south`` (release 1.1 +15.8 ps). Read data reaches the read registers with
+       +166.9 ps.
+     - none
+     - None needed.
+     - Sign-off slack, hold/func/FF and hold/shift/FF (estimates)
+   * - H9
+     - The tiles' clock pins and the band buses into them. The plan leaves the pins, and the
+       insertion delay that the timing views of the tile add, as they were. Into the tiles
+       hold is +51.0 ps and setup +130.9 ps, and the freeze band (``g_band[k].freeze_band``
+       to ``u_tile_k/freeze``) has +79.7 ps of hold and +395.7 ps of setup. Out of the tiles
+       hold fell from +46.7 to +29.5 ps (``u_tile_2/hist_data[30]``). The arrivals at these
+       pins are not in the reports, and the flat reference is taken to lie where it did.
+     - none
+     - None needed.
+     - Sign-off slack, hold/func/FF and setup/func/SS
+   * - H10
+     - Shift at 200 MHz on the same tree. Hold does not depend on the period, and shift uses
+       the same tree and the same 0 ps minimum delays. Each shift hold report therefore
+       equals the functional one (+5.7 ps at FF, ``in_data[1]``). Shift setup is
+       +2,564.9 ps at SS.
+     - none
+     - None needed.
+     - Sign-off slack, hold/shift at SS, TT and FF, and setup/shift/SS
+   * - H11
+     - Scan ports in shift. The chain from ``scan_in[36]`` starts at
+       ``u_freeze_lock.freeze[7]`` and keeps +21.4 ps of hold (release 1.1 +25.8 ps). The
+       worst ``scan_out`` hold is +54.5 ps, and +65.7 ps from ``freeze[5]``.
+     - none
+     - None needed.
+     - Sign-off slack, hold/shift/FF and output_hold/shift/FF
+   * - H12
+     - Chain and band paths launched by the freeze registers, which lose what their capture
+       gains. The worst is +13.1 ps from ``freeze[5]`` into ``g_band[5].freeze_band``
+       (release 1.1 +27.2 ps), and the worst chain step +19.1 ps into ``band_history[20]``
+       (release 1.1 +29.3 ps). Chain steps from the band registers into the freeze
+       registers keep +36.9 ps or more.
+     - none
+     - None needed.
+     - Sign-off slack, hold/func/FF and hold/shift/FF
+   * - H13
+     - Flat timing at FF, which fails on any negative slack, was not run on the work build,
+       and the data cannot decide it. In release 1.1 it read 9.0 ps below the top's sign-off
+       at both ``cr_freeze[1]`` (+15.3 to +6.3 ps) and ``cr_freeze[2]`` (+10.6 to +1.6 ps).
+       At that offset ``in_data[1]`` (+5.7 ps), ``cr_freeze[1]`` (+6.9 ps) and
+       ``in_data[32]`` (+7.7 ps) miss by 1.3 to 3.3 ps. At SS the inputs keep +30.2 ps or
+       more.
+     - serious
+     - The clean build of efa4f6b missed flat hold at FF by 0.8 ps on ``cr_freeze[2]``. The
+       ECO's crosstalk repair of the top now keeps 5 ps of hold, as the tile's does, which
+       gave the hand-off's flat hold +6.6 ps.
+     - Flat timing of the hand-off, func, shift and flow at FF (release_1_2)
+   * - H14
+     - Flat coupled hold at FF on the freeze inputs, not read on the work build. A layout of
+       the same flow with a routed hold margin of 3 ps read -5.3 ps. In release 1.1 these
+       inputs read up to 21 ps below their figures in the top's sign-off (``cr_freeze[7]``
+       +16.6 to -4.1 ps), and here ``cr_freeze[1]`` has +6.9 ps and ``cr_freeze[0]``
+       +15.4 ps. The plan leaves X3 (section Crosstalk) open, likely with a larger miss.
+     - serious
+     - The 5 ps hold margin of the top's crosstalk repair (H13) also closed the freeze
+       inputs' flat coupled hold. Only ``in_data[32]`` misses in release 1.2 (H15).
+     - Crosstalk, flat func fast and flat shift fast (release_1_2)
+   * - H15
+     - Flat coupled hold at FF on the input bits, not read on the work build. In release 1.1
+       ``in_data[35]`` missed there with +17.7 ps in the sign-off of the top, the only input
+       bit that low. Here 247 of the 522 input bits are at or below +17.7 ps, because the
+       routed repair stops at 0 ps (917 delay cells on the input chains against 2,204). The
+       four failing inputs of release 1.1 can become hundreds.
+     - serious
+     - In release 1.2 one input misses, ``in_data[32]`` at -3.0 ps. Padding the input bits
+       against flat timing's reference would undo the cut in their delay cells, so the miss
+       stays open.
+     - Open, crosstalk, flat func fast and flat shift fast (``signoff/pending`` rows
+       ``crosstalk-flat-*-fast-hold``)
+   * - H16
+     - What the work build cannot decide. Sign-off ran only its slack and clocks checks
+       there, and neither the leakage-recovery ECO with its crosstalk repair nor the scan
+       shift simulation ran. The effect of the ECO on all the figures above, the coupled hold
+       of the top alone, and the electrical, routing and layout checks stay open.
+     - moderate
+     - ``make signoff`` ran on a clean build of 7156ed6 and passed, with SIGNOFF PASS in all
+       four configurations.
+     - ``make signoff`` (release_1_2)

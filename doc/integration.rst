@@ -14,7 +14,9 @@ Each level is handed off from its leakage-recovery ECO database, which passes a 
 its own. Every figure below names the run record that gave it. Figures marked
 ``release_1_0`` come from the release build of both levels from a clean checkout. Figures
 marked ``release_1_1`` come from the build of release 1.1, in which the ECO of both levels
-ends with a crosstalk repair. Its closed databases are those of release 1.0.
+ends with a crosstalk repair. Its closed databases are those of release 1.0. Figures marked
+``release_1_2`` come from the build of release 1.2, which rebuilds the top's closed database
+and repeats the tile's. The tile's figures in that build equal those of release 1.1.
 
 Hand-off views
 --------------
@@ -28,8 +30,8 @@ the origin.
 ==========  ======================  ===========
 Level       Die (um)                Run
 ==========  ======================  ===========
-ptr_tile    67.052 x 67.052         release_1_1
-ptr_top     388.098 x 198.180       release_1_1
+ptr_tile    67.052 x 67.052         release_1_2
+ptr_top     388.098 x 198.180       release_1_2
 ==========  ======================  ===========
 
 The top places its tiles and memories as fixed macros. Positions are the lower left corner of
@@ -163,7 +165,7 @@ Hand-off timing
 session for each level, mode and corner that reads only the level's hand-off netlist, SPEF
 and constraints, the kit's cell libraries and, at the top, the tile's hand-off timing model
 and the memories' Liberty. ``make handoff-agreement`` then compares each session with the ECO
-sign-off run of the level and fails on a difference of more than 2 ps. In release_1_1 every
+sign-off run of the level and fails on a difference of more than 2 ps. In release_1_2 every
 session agreed within 0.1 ps:
 
 ==========  ======  ===================  ===================  ===================
@@ -171,8 +173,8 @@ Level       Mode    SS setup, hold (ps)  TT setup, hold (ps)  FF setup, hold (ps
 ==========  ======  ===================  ===================  ===================
 ptr_tile    func    +30.4, +12.6         +288.1, +8.8         +409.9, +6.6
 ptr_tile    shift   +1,692.6, +12.6      +1,793.7, +8.8       +1,849.0, +6.6
-ptr_top     func    +51.9, +17.6         +132.2, +11.4        +179.9, +6.3
-ptr_top     shift   +2,577.3, +17.6      +2,687.7, +11.4      +2,749.0, +6.3
+ptr_top     func    +56.8, +33.1         +136.4, +23.7        +180.6, +13.3
+ptr_top     shift   +2,563.4, +33.1      +2,683.5, +23.7      +2,748.8, +13.3
 ==========  ======  ===================  ===================  ===================
 
 The kit's clock gates (``ICGx1_ASAP7_75t_R`` and its other threshold voltages) give their CLK
@@ -185,23 +187,25 @@ libraries in which the arcs of an enabled gate carry no condition (written by ``
 Flat timing links both levels' hand-off netlists, reads the tile's SPEF under each of its
 eight instances, and times each mode at SS and FF with the committed constraints. Mode flow
 reads the functional constraints as the flow does, with ``scan_en`` free under its multicycle
-exception (section Scan). Results of release_1_1:
+exception (section Scan). Results of release_1_2:
 
 ======  ===================  ===================
 Mode    SS setup, hold (ps)  FF setup, hold (ps)
 ======  ===================  ===================
-func    +30.4, +12.6         +187.3, +1.6
-shift   +2,575.9, +12.6      +2,756.1, +1.6
-flow    +30.4, +12.6         +187.3, +1.6
+func    +30.4, +12.6         +186.0, +6.6
+shift   +2,564.5, +12.6      +2,754.8, +6.6
+flow    +30.4, +12.6         +186.0, +6.6
 ======  ===================  ===================
 
-The worst setup lies inside a tile (``u_tile_2``, Stokes unit), as in the tile's own
-sign-off. In flow mode the paths from ``scan_en`` have +1,881.6 ps of setup at SS and
-+23.2 ps of hold at FF. The worst hold, +1.6 ps at FF, is the top's ``cr_freeze[2]`` input to
-its register. Flat timing counts the port budgets from the mean clock arrival over every
-register, the tiles' included, which is 185.3 ps at FF against the top's own 208.7 ps, so its
-0 ps minimum input delay comes 23 ps earlier than in the top's sign-off, where every hold path
-has +6.3 ps or more.
+The worst setup and the worst hold both lie inside the tiles, as in the tile's own sign-off.
+The worst setup is in the Stokes unit (``u_tile_0``, ``u_tile_2`` and ``u_tile_6`` alike).
+The worst hold, +6.6 ps at FF, is a scan path between two registers of the gradient unit. In
+flow mode the paths from ``scan_en`` have +1,622.8 ps of setup at SS and +39.9 ps of hold at
+FF. Flat timing counts the port budgets from the mean clock arrival over every register, the
+tiles' included, which is 185.8 ps at FF against the top's own 209.5 ps. Its 0 ps minimum
+input delay therefore comes about 24 ps earlier than in the top's sign-off, where every hold
+path has +13.3 ps or more. In release_1_1 the worst flat hold was +1.6 ps at FF, on the
+``cr_freeze[2]`` input.
 
 Abstract
 --------
@@ -211,7 +215,7 @@ Signal pins
 
 Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the die from its edge.
 The top has no pin on its north edge. A span gives the first and last pin centre along the
-edge, measured from the die's lower left corner, in the abstracts of the release_1_1 run.
+edge, measured from the die's lower left corner, in the abstracts of the release_1_2 run.
 
 =======  =====================================================================  =====  =====  ================
 Edge     Ports of ``ptr_top``                                                   Layer  Count  Span (um)
@@ -266,7 +270,7 @@ ptr_tile   VSS    M6     horizontal  0.288       13     5.312       y = 1.424
 
 The top's straps run from y = 1.071 um to 197.109 um, and the tile's across its whole width.
 Both nets are pins of direction INOUT. The figures come from the abstracts of the
-release_1_1 run.
+release_1_2 run.
 
 Supply and IR drop
 ------------------
@@ -293,13 +297,13 @@ offsets.
 ==========  ==================================  ==================================  =====  ===========
 Level       VDD drop                            VSS drop                            Limit  Run
 ==========  ==================================  ==================================  =====  ===========
-ptr_tile    0.344% (2.41 mV), at a clock        0.402% (2.81 mV), at a clock        1%     release_1_1
+ptr_tile    0.344% (2.41 mV), at a clock        0.402% (2.81 mV), at a clock        1%     release_1_2
             buffer at (3.78, 35.91)             buffer at (3.67, 36.72)
-ptr_top     1.654% (11.6 mV), at a clock        1.428% (10.0 mV), at deskew         2%     release_1_1
+ptr_top     1.598% (11.2 mV), at a clock        1.427% (10.0 mV), at deskew         2%     release_1_2
             buffer at (5.4, 20.25)              buffer 3 at (29.26, 123.36)
 ==========  ==================================  ==================================  =====  ===========
 
-The drops are percentages of 0.7 V. Added, the two levels drop 2.00% on VDD and 1.83% on VSS
+The drops are percentages of 0.7 V. Added, the two levels drop 1.94% on VDD and 1.83% on VSS
 against 3%. The chip's own drop to the feed points comes on top of that. In the top's figure
 each tile draws the 10.05 mW of its own workload run, each 1R1W memory 3 mW and each
 single-port memory 5 mW. The memory figures are assumed values (see Memory models).
@@ -310,8 +314,13 @@ Clock and port timing
 ``clk`` enters at the middle of the south edge and is one clock of 941 ps in the functional
 mode and 5 ns in scan shift, on the same tree. The tree of the top is built of LVT BUFx12,
 BUFx8 and BUFx4 buffers up the middle column channel to a trunk along the middle channel,
-with 48 clock gates. Each memory hangs on a BUFx4 of its own, and the tiles' clock pins are
-balanced by the insertion delay in the tile's timing views (top_clock_tree).
+with 48 clock gates. The registers hang on leaf buffers at depth 6 to 8. Each memory hangs on
+a BUFx4 of its own, fed two levels above its nearest leaf (top_clock_tree). The eight freeze
+registers (``u_freeze_lock.freeze[7:0]``) hang on five BUFx4 buffers of their own, one for
+each leaf that served them before, fed one level above that leaf, so they sit at depth 6.
+This keeps their clock close to the mean arrival and their hold repair short, because their
+65% budget leaves no setup for delay cells (input_hold, release_1_2). The tiles' clock pins
+are balanced by the insertion delay in the tile's timing views.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -324,35 +333,42 @@ sit on a port path.
 ==========  ======  ======================  =================================  ===========
 Level       Corner  Mean clock arrival      Largest offset of a port register  Run
 ==========  ======  ======================  =================================  ===========
-ptr_top     SS      347.5 ps                17.0 ps                            release_1_1
-ptr_top     TT      259.1 ps                12.9 ps                            release_1_1
-ptr_top     FF      208.7 ps                14.1 ps                            release_1_1
+ptr_top     SS      347.8 ps                19.5 ps                            release_1_2
+ptr_top     TT      259.6 ps                12.9 ps                            release_1_1
+ptr_top     FF      209.5 ps                14.1 ps                            release_1_1
 ptr_tile    SS      201.9 ps                3.5 ps                             release_1_1
 ptr_tile    TT      139.7 ps                3.1 ps                             release_1_1
 ptr_tile    FF      105.2 ps                3.5 ps                             release_1_1
 ==========  ======  ======================  =================================  ===========
 
+The top's mean arrivals at TT and FF are those of release_1_2. Its offsets at TT and FF were
+not measured again and are those of release_1_1.
+
 The limit on the offset is 47 ps, 5% of the period. Sign-off gives a register skew at SS of
-36.9 ps for the top and 18.9 ps for the tile, and a clock slew at the register pins at TT of
-37.5 ps and 28.4 ps against a limit of 60 ps (release_1_1).
+41.4 ps for the top and 18.9 ps for the tile, and a clock slew at the register pins at TT of
+37.5 ps and 28.4 ps against a limit of 60 ps (release_1_2).
 
 The clock report of the ECO top times the tree with extracted wires and the 5% derates, with
-the ECO tile's timing views, a session a corner. Its late arrivals (release_1_1) are:
+the ECO tile's timing views, a session a corner. Its late arrivals (release_1_2) are:
 
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
 Group                Sinks  SS (ps)          SS skew  TT (ps)          TT skew  FF (ps)          FF skew
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
-top registers        4,154  345.7 to 386.2   40.5     253.7 to 286.0   32.3     200.8 to 230.7   30.0
-top clock gates      48     177.8 to 312.2   134.4    133.9 to 233.8   99.9     109.5 to 189.4   80.0
-memory clock pins    18     325.0 to 385.6   60.6     239.2 to 286.8   47.6     191.5 to 230.3   38.8
-tile clock pins      8      163.8 to 168.8   5.0      122.0 to 129.5   7.5      97.4 to 106.9    9.5
+top registers        4,154  340.6 to 387.5   46.8     251.9 to 286.1   34.2     199.2 to 229.7   30.5
+top clock gates      48     176.7 to 312.7   136.0    133.1 to 234.3   101.2    108.8 to 190.2   81.4
+memory clock pins    18     324.2 to 385.8   61.6     238.7 to 287.2   48.4     191.2 to 230.9   39.8
+tile clock pins      8      163.2 to 168.1   5.0      122.0 to 128.9   6.9      97.5 to 106.4    8.9
 ===================  =====  ===============  =======  ===============  =======  ===============  =======
+
+By depth, the memory clock pins lie at depth 5 (2 pins) and 6 (16 pins), and the tile clock
+pins at depth 3. The registers at depth 6, the freeze registers among them, arrive from
+340.6 to 366.8 ps at SS and 205.5 to 224.2 ps at FF in the closed top's report.
 
 The ECO left every cell of the clock network as it was, because the swap excludes them and
 the crosstalk repair is run without the steps that move clock-tree cells.
-The 429 cells of the top's clock network (381 buffers and 48 clock gates) and the 163 of the
+The 434 cells of the top's clock network (386 buffers and 48 clock gates) and the 163 of the
 tile's carry the same masters in the closed and the ECO netlists, and sign-off's frozen check
-finds no change to either clock tree. The tile clock pins' arrivals lie within 0.6 ps of the
+finds no change to either clock tree. Every late arrival above lies within 0.8 ps of the
 closed top's report at SS and FF, which reads the closed tile's views.
 
 Port budgets
@@ -379,6 +395,32 @@ are met:
 
 At the chip, the block is timed by its timing models, whose arcs count from the ``clk`` pin
 and include the insertion delay.
+
+Input hold at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's timing models ask each input to hold for the time below after the rising edge at
+the ``clk`` pin. The range covers the bits of the bus at the first point of the hold tables,
+and the maximum is the largest entry of any table. Figures are release_1_2 unless marked.
+
+===================================  ==================  ==========  ==================  ==========
+Input                                FF first (ps)       FF max      SS first (ps)       SS max
+===================================  ==================  ==========  ==================  ==========
+``in_data``                          112.3 to 165.4      190.2       110.3 to 235.0      283.8
+``in_valid``                         118.2 to 168.4      193.2       138.3 to 241.8      290.5
+``in_type``                          118.7 to 152.5      177.2       168.5 to 216.7      265.4
+``cr_freeze``                        153.9 to 172.8      197.7       222.5 to 290.8      339.7
+``rst_n``                            122.4 to 133.7      158.5       177.1 to 188.4      237.2
+``scan_en``                          122.9 to 133.4      158.2       195.5 to 211.4      260.2
+``scan_in``                          76.0 to 144.6       169.4       110.0 to 220.3      269.1
+``in_data``, release_1_1             107.2 to 168.5      193.5       101.1 to 239.3      288.1
+``cr_freeze``, release_1_1           152.4 to 175.8      200.8       215.7 to 285.6      334.5
+===================================  ==================  ==========  ==================  ==========
+
+The top's input chains carry fewer hold delay cells than in release 1.1 (922 against 2,245
+on the input bits, input_hold). The bits that had the most delay therefore ask up to 9 ps
+more hold at SS and 5 ps more at FF, while the largest figures fell by 3 to 4 ps. The freeze
+inputs ask 5 to 7 ps more at SS and within 3 ps of release 1.1 at FF.
 
 Reset
 -----
@@ -434,8 +476,8 @@ Ports                                   Chain                 Flops   Inverting 
 ``scan_in[4k+1]``, ``scan_out[4k+1]``   tile k, chain 1       462     no         tile_handoff
 ``scan_in[4k+2]``, ``scan_out[4k+2]``   tile k, chain 2       461     yes        tile_handoff
 ``scan_in[4k+3]``, ``scan_out[4k+3]``   tile k, chain 3       462     no         tile_handoff
-``scan_in[32]``, ``scan_out[32]``       top, chain 0          830     no         top_handoff, release_1_1
-``scan_in[33]`` to ``scan_in[36]``,     top, chains 1 to 4    831     yes        top_handoff, release_1_1
+``scan_in[32]``, ``scan_out[32]``       top, chain 0          830     no         top_handoff, release_1_2
+``scan_in[33]`` to ``scan_in[36]``,     top, chains 1 to 4    831     yes        top_handoff, release_1_2
 ``scan_out[33]`` to ``scan_out[36]``
 ======================================  ====================  ======  =========  =============================
 
@@ -451,8 +493,8 @@ In shift, ``scan_en`` is held at 1, every scan flop takes its scan input and eve
 is open. The scan ports have 40% of the 5 ns period, 2,000 ps, outside the block. ``scan_in``
 may therefore change from 0 ps to 2,000 ps after the mean register arrival, and ``scan_out``
 settles no later than 2,970 ps after it (the period less 2,000 ps and the 30 ps setup
-uncertainty) and holds until the next edge. In shift the ECO top has +2,577.3 ps of setup at
-SS, on a path from ``scan_in[16]``, and +6.3 ps of hold at FF (release_1_1).
+uncertainty) and holds until the next edge. In shift the ECO top has +2,563.4 ps of setup at
+SS, on a path from ``scan_in[16]``, and +13.3 ps of hold at FF (release_1_2).
 
 Changing scan_en
 ~~~~~~~~~~~~~~~~
@@ -486,8 +528,8 @@ shift edge at the functional period is therefore not covered. With ``scan_en`` s
 capture edges may follow each other at 941 ps, which the functional mode's sign-off covers.
 Sign-off holds ``scan_en`` constant in both modes, so these transitions are timed only by the
 flow's constraints. Flat timing of the hand-off in that mode, with the ECO tiles inside the
-ECO top, gives the paths from ``scan_en`` +1,881.6 ps of setup at SS and +23.2 ps of hold at
-FF (release_1_1). ``scan_en`` must be held at 0 in the
+ECO top, gives the paths from ``scan_en`` +1,622.8 ps of setup at SS and +39.9 ps of hold at
+FF (release_1_2). ``scan_en`` must be held at 0 in the
 functional mode.
 
 Shift simulation
@@ -496,7 +538,7 @@ Shift simulation
 The shift simulation traces every chain through the hand-off netlists of the top and the tile,
 then holds ``scan_en`` and ``rst_n`` at 1 and the functional inputs at 0, shifts a random
 pattern through all 37 chains at 5 ns without cell delays, and reads every bit back: 42,609
-bits with none wrong (release_1_1), as on the closed netlists (top_handoff). The tile's own
+bits with none wrong (release_1_2), as on the closed netlists (top_handoff). The tile's own
 four chains are simulated alone too, 1,854 bits. It simulates no capture and no change of
 ``scan_en``.
 
@@ -508,8 +550,8 @@ closed, routed database, and the swap holds setup and hold at 5 ps or more at SS
 its own session. The ECO now also runs a crosstalk repair after the swap, which sizes up
 cells, adds buffers and reroutes their nets, so placement and metal change as well. The clock
 network, pins and outline stay as they were, and the details of the repair are in the run
-record crosstalk. In the top the repair returns some swapped cells to a lower threshold
-voltage, which raises the top's SLVT share from 0.1% after the swap to 0.5%. The figures below
+record crosstalk. The top's repair keeps 5 ps of hold, as the tile's does, and swaps no
+threshold voltage, so the top's SLVT share stays at 0.1% after the swap. The figures below
 are sign-off's, with TT leakage from the workload run, except the threshold-voltage mix, which
 the project's own count gives over every kit cell of the netlist.
 
@@ -525,62 +567,63 @@ the project's own count gives over every kit cell of the netlist.
    * - TT leakage
      - 0.0543 mW
      - 0.0365 mW
-     - 1.294 mW
-     - 1.294 mW
+     - 1.296 mW
+     - 1.293 mW
    * - SLVT, LVT, RVT (limit SLVT 35%, RVT 30%)
      - 28.6%, 28.2%, 43.2%
      - 13.4%, 14.2%, 72.4%
-     - 0.8%, 6.6%, 92.6%
-     - 0.5%, 3.2%, 96.2%
+     - 2.1%, 8.0%, 89.9%
+     - 0.1%, 2.1%, 97.8%
    * - cells moved to a higher threshold voltage
      - 
      - 6,684 of 10,850
      - 
-     - 1,093 of 1,108
+     - 1,326 of 1,367
    * - cells added by the crosstalk repair
      - 
      - 200
      - 
-     - 1,017
+     - 3,410
    * - placed cells
      - 19,842
      - 20,042
-     - 20,405
-     - 21,422
+     - 17,605
+     - 21,015
    * - setup, func, SS
      - +30.1 ps
      - +30.4 ps
-     - +43.4 ps
-     - +51.9 ps
+     - +57.1 ps
+     - +56.8 ps
    * - setup, func, FF
      - +404.1 ps
      - +409.9 ps
-     - +175.9 ps
-     - +179.9 ps
+     - +177.9 ps
+     - +180.6 ps
    * - hold, func, SS
      - +27.4 ps
      - +12.6 ps
-     - +23.9 ps
-     - +17.6 ps
+     - +25.7 ps
+     - +33.1 ps
    * - hold, func and shift, FF
      - +9.7 ps
      - +6.6 ps
-     - +9.0 ps
-     - +6.3 ps
+     - +5.7 ps
+     - +13.3 ps
    * - total power, workload at TT
      - 9.88 mW
      - 10.05 mW
-     - 182.0 mW
+     - 181.7 mW
      - 183.7 mW
 
-The ECO columns come from release_1_1. The closed columns come from leakage_eco, except the
-top's setup at FF and hold at SS and the placed cells (release_1_0). Of the top's leakage,
-1.289 mW is that of the ten memory models, which the ECO cannot change, so the top's own cells
-fall from about 0.0052 to 0.0046 mW. The swap alone had brought the tile to 0.0298 mW and the
-top to 1.292 mW (leakage_eco), and the repair's added and resized cells take back part of
-that saving. The tiles' leakage is not in the top's figure, because the tile's timing views
-carry none. With its eight ECO tiles, the block leaks about 1.59 mW at TT, against 1.73 mW with
-the closed tiles (release_1_1, leakage_eco).
+The top's columns come from release_1_2 and the tile's ECO column from release_1_1, which
+release_1_2 repeats. The tile's closed column comes from leakage_eco, except the placed cells
+(release_1_0). Of the top's leakage, 1.289 mW is that of the ten memory models, which the ECO
+cannot change, so the top's own cells fall from about 0.0072 to 0.0037 mW. The swap alone had
+brought the tile to 0.0298 mW (leakage_eco) and the top to 1.292 mW in the router's report
+(release_1_2). The repair's added and resized cells take back part of that saving in the tile
+and almost none in the top. The tiles' leakage is not in the top's figure, because the tile's
+timing views carry none. With its eight ECO tiles, the block leaks about 1.58 mW at TT,
+against 1.73 mW with the closed tiles (release_1_2).
 
 Memory models
 -------------
@@ -591,11 +634,11 @@ them is an estimate, and the chip must analyse these again with the memories' fi
 
 * Timing on paths to and from the memories, at every corner. The typical view stands in at SS
   and FF with a derate of 10% in place of 5%. The top's worst hold at FF on a memory path
-  (+18.6 ps) ends at a write data pin of a deskew buffer, and the hold repair at every memory
-  input, which needs about 50 ps, was judged against the typical view.
-* The top's power of 183.7 mW and its TT leakage of 1.294 mW, of which 1.289 mW is the
+  (+22.9 ps, release_1_2) ends at a write data pin of the south history memory, and the hold
+  repair at every memory input, which needs about 50 ps, was judged against the typical view.
+* The top's power of 183.7 mW and its TT leakage of 1.293 mW, of which 1.289 mW is the
   leakage that the memory models state (128.9 uW each).
-* The top's IR drop of 1.654% on VDD and 1.428% on VSS, which assumes 3 mW for each 1R1W
+* The top's IR drop of 1.598% on VDD and 1.427% on VSS, which assumes 3 mW for each 1R1W
   memory and 5 mW for each single-port memory. The worst VSS point lies at a deskew buffer
   and the worst VDD point in the west region beside them.
 * DRC and LVS at the memories, which both decks took as black boxes given by their LEF pins.
@@ -628,20 +671,20 @@ by 80 ps during the repair, because the tile's and the top's scan ports each tak
 ==========  ======  ===================  ===================  ===========
 Level       Mode    SS setup (ps)        FF hold (ps)         Run
 ==========  ======  ===================  ===================  ===========
-ptr_tile    func    +13.7                +5.6                 release_1_1
-ptr_tile    shift   +1,591.6             +5.6                 release_1_1
-ptr_top     func    +28.7                +4.7                 release_1_1
-ptr_top     shift   +2,532.4             +4.7                 release_1_1
-flat        func    +3.6                 -4.1                 release_1_1
-flat        shift   +2,478.8             -4.1                 release_1_1
+ptr_tile    func    +13.7                +5.6                 release_1_2
+ptr_tile    shift   +1,591.6             +5.6                 release_1_2
+ptr_top     func    +23.7                +6.2                 release_1_2
+ptr_top     shift   +2,528.9             +6.2                 release_1_2
+flat        func    +3.5                 -3.0                 release_1_2
+flat        shift   +2,481.5             -3.0                 release_1_2
 ==========  ======  ===================  ===================  ===========
 
-The flat hierarchy's coupled hold misses by up to 4.1 ps at four top inputs
-(``cr_freeze[7]``, ``cr_freeze[2]``, ``cr_freeze[1]`` and one ``in_data`` bit). Flat timing
-counts port budgets from a reference 23 ps earlier than the top's hand-off constraints, at
-which these inputs have +4.7 ps of coupled hold. The freeze inputs' 65% budget leaves them
-20 to 30 ps of coupled setup, and the tries to pad their hold broke it. The chip's own noise
-analysis should check these four inputs with its real input timing.
+The flat hierarchy's coupled hold misses by 3.0 ps at FF on one top input, ``in_data[32]``
+into ``u_feeder.word_data[32]``, in both modes. Its port buffer drives a net with one of the
+top's largest early deltas. Flat timing counts port budgets from a reference about 24 ps
+earlier than the top's hand-off constraints, at which the top's coupled hold is +6.2 ps. The
+freeze inputs, which missed by up to 4.1 ps in release_1_1, now pass. The chip's own noise
+analysis should check this input with its real input timing.
 
 Not analysed:
 
@@ -659,7 +702,7 @@ DRC
 
 The kit has no sign-off deck. Sign-off runs the flow's deck of 258 rules on a sample of the
 die's windows of 10 um, and judges only the rules that stock blocks keep. On the ECO databases
-the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_1). The other
+the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_2). The other
 13 and 624 windows, about a quarter of the tile and four fifths of the top, were not checked.
 No marker was found outside the classes below, which stock blocks also break and which
 sign-off does not judge.
@@ -667,26 +710,26 @@ sign-off does not judge.
 ==================  =====================================================  ========  ========
 Rule                Check                                                  Tile      Top
 ==================  =====================================================  ========  ========
-V7.M8.AUX.2         V7 as wide as M8 across it                                       65,359
-V4.M5.AUX.2         V4 as wide as M5 across it                             6,270     20,683
-V6.M7.AUX.2         V6 as wide as M7 across it                                       14,980
-V5.M6.AUX.2         V5 as wide as M6 across it                             3,852     11,390
-V2.M3.AUX.2         V2 as wide as M3 across it                             3,135     8,873
-M1.S.2              M1 spacing                                             1,364     4,000
-LIG.S.4-5           LIG spacing                                            1,162     3,797
-M4.S.5              M4 parallel run length on adjacent tracks              1,215     1,556
-LIG.LISD.S.7        LIG to LISD corner spacing                             32        806
-M5.S.5              M5 parallel run length on adjacent tracks              198       400
+V7.M8.AUX.2         V7 as wide as M8 across it                                       65,600
+V4.M5.AUX.2         V4 as wide as M5 across it                             6,270     20,823
+V6.M7.AUX.2         V6 as wide as M7 across it                                       15,011
+V5.M6.AUX.2         V5 as wide as M6 across it                             3,852     11,789
+V2.M3.AUX.2         V2 as wide as M3 across it                             3,135     9,021
+M1.S.2              M1 spacing                                             1,364     4,021
+LIG.S.4-5           LIG spacing                                            1,162     3,783
+M4.S.5              M4 parallel run length on adjacent tracks              1,215     1,703
+LIG.LISD.S.7        LIG to LISD corner spacing                             32        798
+M5.S.5              M5 parallel run length on adjacent tracks              198       414
 V0.S.1              V0 spacing                                             24        247
-GATE.S.1            gate pitch                                             11        44
+GATE.S.1            gate pitch                                             11        66
 M4.S.3              M4 tip-to-tip spacing on adjacent tracks               19        23
 M4.S.4              M4 tip-to-tip spacing on adjacent tracks               5         11
-total                                                                      17,287    132,169
+total                                                                      17,287    133,310
 ==================  =====================================================  ========  ========
 
 The top's windows include its tiles' layout. The via rules come mostly from the supply grid's
 via stacks (tile_signoff, top_signoff). The closed databases gave markers in the same classes,
-15,878 in the tile and 131,137 in the top (release_1_0).
+15,878 in the tile (release_1_0) and 131,370 in the top (release_1_2).
 
 Other items
 ~~~~~~~~~~~

@@ -355,6 +355,23 @@ clock enters at the middle of the south edge, runs north through the middle colu
 a trunk along the middle channel, and feeds the tiles' clock pins and the bands from there.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
+The tiles' clock pins are balanced against the registers by the insertion delay in the
+tile's timing views, so the tiles' registers are clocked level with the top's. Each memory
+hangs on a buffer of its own fed two levels above its nearest leaf, so it is clocked about one
+buffer delay before the registers that feed it, which gives its inputs most of their 50 ps of
+hold. The eight freeze registers hang, one group for each leaf, on a buffer of their own fed
+one level above their leaf. Their inputs have the least hold and the least setup of any
+port, and the earlier clock gives them the hold. Every port register stays within 47 ps (5%
+of the period) of the mean clock arrival at every corner.
+
+The port budgets count from the mean clock arrival of the top's own registers. A delay
+against that reference gets no common-path credit, so the 5% derates act on the whole
+latency, about 21 ps at FF. With the capture register clocked up to 40 ps after the
+reference, 7 ps of library hold and 8 ps of uncertainty, an input bit needs about 50 ps of
+path at FF, of which its port buffer and wire give about half. The rest is hold delay
+cells, added after the clock tree and by a routed repair after detailed routing. No hold
+repair runs at global route, whose estimate of the tree reads 20 to 30% slow.
+
 There is one reset domain, so a reset always covers the whole block. ``rst_n`` is captured at
 the south edge and distributed by a registered tree of four stages (capture, trunk, branch and
 local at the top, and capture, trunk, tile pin and tile local for the tiles). The trunk stage

@@ -29,29 +29,29 @@ ptr_tile_eco,timed_endpoints,7618
 ptr_tile_eco,wire_length_um,81170.3
 ptr_top,bench_angle_loop_cycles,12
 ptr_top,bench_symbols_per_cycle,16
-ptr_top,cell_area_um2,2675.71
+ptr_top,cell_area_um2,2524.56
 ptr_top,core_area_um2,75651.6
 ptr_top,die_area_um2,76913.3
 ptr_top,excepted_endpoints,0
 ptr_top,exceptions,2
-ptr_top,hold_slack_ns,0.009006
+ptr_top,hold_slack_ns,0.00567
 ptr_top,period_ns,0.941
-ptr_top,power_mw,182.049
-ptr_top,setup_slack_ns,0.043391
+ptr_top,power_mw,181.683
+ptr_top,setup_slack_ns,0.057141
 ptr_top,synth_cells,10227
 ptr_top,timed_endpoints,21102
-ptr_top,wire_length_um,445230
+ptr_top,wire_length_um,446774
 ptr_top_eco,bench_angle_loop_cycles,12
 ptr_top_eco,bench_symbols_per_cycle,16
-ptr_top_eco,cell_area_um2,2783.12
+ptr_top_eco,cell_area_um2,2789.59
 ptr_top_eco,core_area_um2,75651.6
 ptr_top_eco,die_area_um2,76913.3
 ptr_top_eco,excepted_endpoints,0
 ptr_top_eco,exceptions,2
-ptr_top_eco,hold_slack_ns,0.006339
+ptr_top_eco,hold_slack_ns,0.013295
 ptr_top_eco,period_ns,0.941
-ptr_top_eco,power_mw,183.684
-ptr_top_eco,setup_slack_ns,0.051885
+ptr_top_eco,power_mw,183.677
+ptr_top_eco,setup_slack_ns,0.056778
 ptr_top_eco,synth_cells,10227
 ptr_top_eco,timed_endpoints,21102
-ptr_top_eco,wire_length_um,446822
+ptr_top_eco,wire_length_um,451260
