@@ -12,10 +12,13 @@ Later commits change only the documents, the README, ``tools/README.rst`` and ``
 including ``runs/signoff.csv`` as this run recorded it.
 
 ``make signoff`` took 3,862 s of wall time (peak 8.0 GB) and ended with exit 0.
-``make release`` then ran sign-off's release bars on the four configurations, tile first. When
-this record was written the tile had passed them, and the other three were still running::
+``make release`` then ran sign-off's release bars on the four configurations in 2,546 s,
+exit 0, with ``report.json`` marked as a release run for each. Its last lines::
 
     SIGNOFF PASS ptr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ptr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ptr_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ptr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``.ci/run`` on a clean clone of commit e782522, with an empty home folder, passed in 8 min 6 s.
 

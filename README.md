@@ -26,12 +26,12 @@ swaps no threshold voltage, and the hand-off SPEF files carry an empty date. The
 tile are unchanged. Its figures come from one run from a clean clone of commit 7156ed6 with an
 empty build folder and the locked limits beside it: `make signoff SIGNOFF_RECORD=--record`,
 which rebuilt both levels from the sources to GDS, ran the ECO of both, the hand-off, the
-project's own checks and the whole sign-off of all four configurations
+project's own checks and the whole sign-off of all four configurations, then `make release`
 (record `runs/records/release_1_2.rst`). Sign-off gave SIGNOFF PASS in the whole run at both
 levels, on the closed and on the ECO databases. Every project check on the hand-off passed
 but one reading of the crosstalk estimate, the flat hierarchy's coupled hold, which stands
-open in `signoff/pending` (below). Of sign-off's release bars (`make release`), the tile's had passed when this
-was written, and the other three configurations' were still running.
+open in `signoff/pending` (below). `make release` then passed sign-off's release bars on all four configurations, so
+release 1.2 is signed off.
 
 Releases 1.1 (commit f94fb16, `runs/records/release_1_1.rst`) and 1.0 (commit 792ee41,
 `runs/records/release_1_0.rst`) stay reproducible from their commits.
@@ -44,7 +44,7 @@ estimate, which sign-off does not judge.
 
 | target | limit | `ptr_tile` | `ptr_top` |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS, whole run | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS, whole run and release bars | SIGNOFF PASS, both | SIGNOFF PASS, both |
 | functional setup, SS / FF | not negative at 941 ps | +30.4 / +409.9 ps | +56.8 / +180.6 ps |
 | functional hold, SS / FF | not negative | +12.6 / +6.6 ps | +33.1 / +13.3 ps |
 | shift setup, SS / FF | not negative at 5 ns | +1,692.6 / +1,849.0 ps | +2,563.4 / +2,748.8 ps |
