@@ -19,6 +19,24 @@ set ::clock_tree_built 1
 read_sdc $::env(ROUTED_SDC)
 set_propagated_clock [all_clocks]
 
+# input guard
+# laypnr gives an input delay at a -reference_pin the common-path credit of the clock
+# path, which sign-off's timer does not. In two work builds of release 1.3 this repair
+# left every hold end at FF at +8.4 and +3.5 ps or more, and sign-off then read rst_n at
+# -1.9 ps and in_valid[4] at -1.6 ps. The inputs' hold delay is therefore taken this much
+# earlier here than the constraints give it.
+set guard $::env(ROUTED_INPUT_HOLD_GUARD_PS)
+set channel [open $::env(ROUTED_SDC)]
+set guarded 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> value rest]} {
+    eval "set_input_delay [expr {$value - $guard}] $rest"
+    incr guarded
+  }
+}
+close $channel
+puts "routed hold repair guards $guarded input delays by $guard ps"
+
 extract_parasitics -for_timing -ext_model_file $rules
 
 proc report_slack {label} {
