@@ -237,6 +237,16 @@ e. Reset sets ``err_acc`` to 4080 (error magnitude 255). The error magnitude is
 the lock threshold and to 0 otherwise, and the ``lock`` port shows it one edge later. The
 history register shows {error magnitude, φ code, θ code} at every edge.
 
+Release 1.3 changes the lock state by a metal-only ECO (section Metal-only changes). At every
+edge, while the lock state is 0, it becomes 1 when the error magnitude is at most the lock
+threshold T. While it is 1, it stays 1 when the error magnitude is at most T + 16, and becomes
+0 otherwise. Where T + 16 exceeds 255, the bound is 255, so for T of 240 or more the lock
+state, once set, stays set until reset. Reset still clears it, and the ``lock`` port still
+shows it one edge later. No register, port or configuration field is added. The leaky average
+sits near T while a channel settles, and without the hysteresis the lock toggles on single
+samples, which carrier recovery would read as losses of lock. The frozen RTL, model and
+testbench keep the rule above, and the ECO's patch carries the new one.
+
 Top
 ---
 
@@ -624,6 +634,93 @@ to higher threshold voltages by slack, with no change to placement or metal. Set
 must stay non-negative at both corners after it. It reports TT leakage and the mix per level
 before and after, and has its own sign-off configuration with the same limits and a frozen
 table. The hand-off is the ECO database.
+
+Spare cells
+-----------
+
+Once a level's base masks are made, a functional change can be made only in metal. Both
+levels therefore carry spare cells in their base layers. The spares are sized for the changes
+that the block can expect: up to about 50 gates and a few flops in any tile unit, and in the
+top's decoder, feeders, freeze and lock logic, and output merge. Their mix follows the gates
+that such changes take. Inverters and two-input NAND and NOR gates make any logic, AOI21 and
+OAI21 make and-or terms, AO22 makes multiplexers and merges, XOR2 and XNOR2 make counters,
+adders and comparators, and a flop makes a register.
+
+=====================  ==========================================  ========  ========
+Level                  Cluster                                     Clusters  Spares
+=====================  ==========================================  ========  ========
+``ptr_tile``           ``INVx1`` 2, ``NAND2x1`` 2, ``NOR2x1`` 2,   25        325
+                       ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+                       ``XOR2x2``, ``XNOR2x2``, ``DFFHQNx1``,
+                       ``TIELOx1``
+``ptr_top``            ``INVx1``, ``NAND2x1``, ``NOR2x1``,         about 50  about 370
+                       ``AO22x1``, ``XOR2x2``, ``DFFHQNx1``,
+                       ``TIELOx1``
+=====================  ==========================================  ========  ========
+
+Every spare is an RVT cell, because a metal change cannot swap a threshold voltage later and
+RVT leaks least. The spares are 1.6% of the tile's cells and about 2% of the top's own cells.
+They are counted apart from the function's cells in every figure, and the Vt mix is held with
+them counted.
+
+Cluster pitch
+~~~~~~~~~~~~~
+
+A change reaches a cluster from its sources and returns to its register, so the distance from
+a register to its cluster costs wire twice. An x1 spare at SS adds about 6.4 ps per fF of load
+(``NAND2x1_ASAP7_75t_R``), and routed wire has about 0.173 fF per um, so each micron that a
+spare drives costs about 1.1 ps, and each micron between a register and its cluster about
+2.2 ps. The tile's clusters stand on a 13.2 um grid, five by five over its core, so no register
+is more than about 13 um (x plus y) from a cluster. That costs about 30 ps, which a path with
+5% of the period as slack can take. The top's registers lie along its bands and channels. A
+cluster stands in every 36 um square of the grid that holds one of them, and no register is
+more than about 40 um from a cluster. That costs about 90 ps, which the top's paths between
+its own registers carry. The placement step stops when a register lies beyond the reach
+(20 um in the tile, 45 um at the top).
+
+Placement and hold
+~~~~~~~~~~~~~~~~~~
+
+The clusters are placed after global placement by a script that finds the level's registers
+by query, bins them on the grid and puts a cluster, one row of cells, at the register centroid
+of each bin. Legal placement then moves the cells to free sites. One ``TIELOx1`` in each
+cluster holds every spare input low, and the outputs are left open. The spare flop's clock is
+on ``clk``, so it is a sink of the clock tree and a change needs no clock edit. The spare gates,
+the tie cells and their nets are marked dont_touch, so that every repair, the Vt swap and the
+crosstalk repair leave them as they are. The spare flops stay free, because the tree builder
+stops on a sink that it may not touch, and no repair has reason to change a flop whose data
+input is constant and whose output is open.
+
+The spares are placed after the scan chains are stitched, and the spare flops have no scan
+input, so they are on no chain. The floorplan check allows a flop without scan only among the
+spares. The spares are named ``spare_NN_MASTER_K``, with the tie cell ``spare_NN_tie`` and its
+net ``spare_NN_low``, where NN is the cluster.
+
+Metal-only changes
+------------------
+
+A metal-only change is an ECO on the level's leakage-ECO database that keeps the base layers:
+the same cells in the same places, fill included. It runs as a scripted stage of make.
+
+#. The patched RTL is synthesized with the level's own synthesis settings.
+#. The changed cone is found by comparing the patched netlist with the base layout's netlist.
+   Registers and ports match by name, and the registers whose next state differs are the
+   changed ones. The cone is the patched netlist's fan-in of those registers back to register
+   outputs and ports, cut wherever a node equals a net that the layout already has, so that
+   existing logic is reused.
+#. The cone is synthesized onto the spare masters alone.
+#. Each gate is bound to the nearest free spare of its master, within 26 um (two tile
+   pitches, x plus y) of the pins that it joins. The stage stops with an error where a needed
+   master has no free spare within that reach.
+#. The bound spares' inputs are taken off their tie net and joined to the cone's nets, and the
+   changed registers' data pins move to the cone's outputs. Only the changed nets are routed.
+   Every other net is held, and no cell is added, moved or removed, so the old logic stays in
+   place with an open output.
+
+The metal-ECO databases have sign-off configurations of their own with the same limits, whose
+frozen table holds the base layers, pins, pin order, outline and ports, and, at the top, whose
+layout does not change, the netlist too. Equivalence is proved against the patched RTL's
+netlist. The hand-off views come from the metal-ECO databases.
 
 Macro views
 -----------
