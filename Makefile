@@ -119,7 +119,7 @@ $(TILE)/floorplan.odb: $(TILE_STAMPS)/floorplan
 
 # global placement: first placement, scan stitch, pins, timing-driven placement
 $(TILE_STAMPS)/global_place: $(TILE)/floorplan.odb FORCE
-	$(call content_stamp,$@,$(TILE)/floorplan.odb $(TILE_FLOW_INPUTS) flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl,$(TILE_FLOW) $(value tile_views))
+	$(call content_stamp,$@,$(TILE)/floorplan.odb $(TILE_FLOW_INPUTS) flow/scripts/scan_stitch.tcl flow/scripts/tile_pins.tcl flow/scripts/spare_cells.tcl,$(TILE_FLOW) $(value tile_views))
 
 $(TILE)/global_place.odb: $(TILE_STAMPS)/global_place
 	$(call tile_restore,floorplan,2_floorplan,2_floorplan)

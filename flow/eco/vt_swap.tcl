@@ -136,12 +136,14 @@ puts "[dict size $clock_cells] cells on the clock network"
 
 # candidates
 # Registers, clock gates and every cell on the clock network keep their masters, so the
-# tree's latency and the skew at the sinks stay as they were routed.
+# tree's latency and the skew at the sinks stay as they were routed. Spare cells are
+# dont_touch and keep theirs too.
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [flavour $master]
     if {$name eq "" || [lindex $name 1] eq "R" || [dict exists $clock_cells [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     set library_cell [lindex [get_lib_cells -quiet */$master] 0]
     if {$library_cell eq "" || [get_property $library_cell is_sequential]} continue
     set slack 1e30

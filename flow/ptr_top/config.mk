@@ -70,10 +70,20 @@ export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 2
 # The hook holds the router's own setting that stops repairs against crosstalk.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/top_global_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/release_strips.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/global_place_done.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# spare cells
+# Clusters of seven where the top's registers are, as the specification's section Spare
+# cells derives.
+export SPARE_PITCH = 36
+export SPARE_MIN_REGISTERS = 1
+export SPARE_REACH = 45
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER = INVx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+	AO22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1
 
 # repair
 export TNS_END_PERCENT = 100

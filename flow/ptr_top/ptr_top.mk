@@ -33,6 +33,9 @@ TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
 # hold margin of the routed repair, against the router's own extraction; the repair pads
 # well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow)
 TOP_ROUTED_HOLD_MARGIN_PS := 0
+# The input ports get this much more, the common-path credit that the router's timer gives
+# an input delay at its reference pin and sign-off's does not.
+TOP_ROUTED_INPUT_HOLD_GUARD_PS := 10
 TOP_FLOW_INPUTS := $(TOP_CONFIG) $(TOP_SDC) tools/tools.mk flow/ptr_top/outline.py \
 	$(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
 
@@ -86,7 +89,7 @@ $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # global placement: first placement, scan stitch, pins, timing-driven placement
 $(TOP_STAMPS)/global_place: $(TOP)/floorplan.odb FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/release_strips.tcl tools/top_global_place.tcl,$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/release_strips.tcl flow/ptr_top/global_place_done.tcl flow/scripts/spare_cells.tcl tools/top_global_place.tcl,$(DONT_USE))
 
 $(TOP)/global_place.odb: $(TOP_STAMPS)/global_place
 	$(call top_restore,floorplan,2_floorplan,2_floorplan)
@@ -114,7 +117,7 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts
 
 # global and detailed routing, with filler cells, then the routed hold repair
 $(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl,$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl,$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS) $(TOP_ROUTED_INPUT_HOLD_GUARD_PS))
 
 $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_restore,cts,4_cts,4_cts)
@@ -122,7 +125,8 @@ $(TOP)/route.odb: $(TOP_STAMPS)/route
 	ROUTED_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS)' \
 	ROUTED_FAST_LIBS='$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS)' \
 	ROUTED_DB=$(TOP_RESULTS)/5_route.odb ROUTED_SDC=$(TOP_RESULTS)/5_route.sdc \
-	ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS) ROUTED_INPUT_HOLD_GUARD_PS=$(TOP_ROUTED_INPUT_HOLD_GUARD_PS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(call pnr_script,tools/routed_hold.tcl,$(TOP)/logs/routed_hold.log)
 	$(call top_views,route,5_route,5_route)
 

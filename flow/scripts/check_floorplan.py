@@ -201,9 +201,14 @@ def main():
         return any(fnmatch.fnmatchcase(inst.getMaster().getName(), pattern) for pattern in targets["scan_cells"])
 
     flops = {inst.getName() for inst in block.getInsts() if is_scan(inst)}
+    def is_spare(inst):
+        return inst.getName().startswith(targets["spare_prefix"])
+
     plain = [inst.getName() for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("DFF") and not is_scan(inst)]
+             if inst.getMaster().getName().startswith("DFF") and not is_scan(inst) and not is_spare(inst)]
     check(not plain, f"flops without scan: {plain[:5]}")
+    spare_scan = [inst.getName() for inst in block.getInsts() if is_spare(inst) and is_scan(inst)]
+    check(not spare_scan, f"spare scan flops: {spare_scan[:5]}")
     chained = {}
     chain_count = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")])
     check(chain_count == targets["chains"], f"{chain_count} scan inputs against {targets['chains']} chains")
