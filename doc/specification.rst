@@ -240,12 +240,13 @@ history register shows {error magnitude, φ code, θ code} at every edge.
 Release 1.3 changes the lock state by a metal-only ECO (section Metal-only changes). At every
 edge, while the lock state is 0, it becomes 1 when the error magnitude is at most the lock
 threshold T. While it is 1, it stays 1 when the error magnitude is at most T + 16, and becomes
-0 otherwise. Where T + 16 exceeds 255, the bound is 255, so for T of 240 or more the lock
-state, once set, stays set until reset. Reset still clears it, and the ``lock`` port still
-shows it one edge later. No register, port or configuration field is added. The leaky average
-sits near T while a channel settles, and without the hysteresis the lock toggles on single
-samples, which carrier recovery would read as losses of lock. The frozen RTL, model and
-testbench keep the rule above, and the ECO's patch carries the new one.
+0 otherwise. Where T + 16 exceeds 255, the bound is 255. The error magnitude is never above
+255, so for T of 239 or more the lock state, once set, stays set until reset. Reset still
+clears it, and the ``lock`` port still shows it one edge later. No register, port or
+configuration field is added. The leaky average sits near T while a channel settles, and
+without the hysteresis the lock toggles on single samples, which carrier recovery would read as
+losses of lock. The frozen RTL, model and testbench keep the rule above, and the ECO's patch
+carries the new one.
 
 Top
 ---
@@ -649,7 +650,7 @@ adders and comparators, and a flop makes a register.
 =====================  ==========================================  ========  ========
 Level                  Cluster                                     Clusters  Spares
 =====================  ==========================================  ========  ========
-``ptr_tile``           ``INVx1`` 2, ``NAND2x1`` 2, ``NOR2x1`` 2,   25        325
+``ptr_tile``           ``INVx1`` 4, ``NAND2x1`` 2, ``NOR2x1`` 2,   25        375
                        ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
                        ``XOR2x2``, ``XNOR2x2``, ``DFFHQNx1``,
                        ``TIELOx1``
@@ -659,7 +660,7 @@ Level                  Cluster                                     Clusters  Spa
 =====================  ==========================================  ========  ========
 
 Every spare is an RVT cell, because a metal change cannot swap a threshold voltage later and
-RVT leaks least. The spares are 1.6% of the tile's cells and about 2% of the top's own cells.
+RVT leaks least. The spares are 1.9% of the tile's cells and about 2% of the top's own cells.
 They are counted apart from the function's cells in every figure, and the Vt mix is held with
 them counted.
 
@@ -674,8 +675,12 @@ spare drives costs about 1.1 ps, and each micron between a register and its clus
 is more than about 13 um (x plus y) from a cluster. That costs about 30 ps, which a path with
 5% of the period as slack can take. The top's registers lie along its bands and channels. A
 cluster stands in every 36 um square of the grid that holds one of them, and no register is
-more than about 40 um from a cluster. That costs about 90 ps, which the top's paths between
-its own registers carry. The placement step stops when a register lies beyond the reach
+more than about 40 um from a cluster. That costs about 90 ps, which most of the top's paths
+between its own registers carry. Twelve of them, in the configuration decoder and one buffer
+band, have less (65.5 ps at the least, in a work build), so a change there takes the nearest
+spares only. Within its reach each tile register has 33 or more spare gates. At the top only
+5 to 30 lie within 40 um of a register, so a change of 50 gates at the top takes spares from
+farther away and needs the slack for it. The placement step stops when a register lies beyond the reach
 (20 um in the tile, 45 um at the top).
 
 Placement and hold
@@ -692,8 +697,10 @@ stops on a sink that it may not touch, and no repair has reason to change a flop
 input is constant and whose output is open.
 
 The spares are placed after the scan chains are stitched, and the spare flops have no scan
-input, so they are on no chain. The floorplan check allows a flop without scan only among the
-spares. The spares are named ``spare_NN_MASTER_K``, with the tie cell ``spare_NN_tie`` and its
+input, so they are on no chain. The floorplan checks allow a flop without scan only among the
+spares, and check that every spare input of the base is on its tie net or the clock. A change
+that uses a spare flop leaves that register off the chains, which the change's record must
+state. The spares are named ``spare_NN_MASTER_K``, with the tie cell ``spare_NN_tie`` and its
 net ``spare_NN_low``, where NN is the cluster.
 
 Metal-only changes
@@ -709,9 +716,10 @@ the same cells in the same places, fill included. It runs as a scripted stage of
    outputs and ports, cut wherever a node equals a net that the layout already has, so that
    existing logic is reused.
 #. The cone is synthesized onto the spare masters alone.
-#. Each gate is bound to the nearest free spare of its master, within 26 um (two tile
-   pitches, x plus y) of the pins that it joins. The stage stops with an error where a needed
-   master has no free spare within that reach.
+#. Each gate is bound to the nearest free spare of its master, within the level's binding
+   reach (x plus y) of the pins that it joins: 26 um in the tile, two pitches, and 45 um at
+   the top, its placement reach. Where a master runs short, that master is barred and the
+   cone is mapped again, and the stage stops with an error only when no mapping fits.
 #. The bound spares' inputs are taken off their tie net and joined to the cone's nets, and the
    changed registers' data pins move to the cone's outputs. Only the changed nets are routed.
    Every other net is held, and no cell is added, moved or removed, so the old logic stays in

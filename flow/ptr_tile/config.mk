@@ -46,14 +46,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # spare cells
-# A cluster of thirteen in each square of a 5 by 5 grid, as the specification's section
+# A cluster of fifteen in each square of a 5 by 5 grid, as the specification's section
 # Spare cells derives.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 export SPARE_PITCH = 13.2
 export SPARE_MIN_REGISTERS = 1
 export SPARE_REACH = 20
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
-export SPARE_CLUSTER = INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+export SPARE_CLUSTER = INVx1_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
 	AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 \
 	XNOR2x2_ASAP7_75t_R 1 DFFHQNx1_ASAP7_75t_R 1
 

@@ -312,6 +312,33 @@ if {[dict size $chained] != $flops} {
   fail "[expr {$flops - [dict size $chained]}] of $flops scan flops are on no chain"
 }
 
+# flops without scan, allowed only among the spare cells
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set spare [string match $::env(SPARE_PREFIX)* [$inst getName]]
+  if {[string match DFF* $master] && !$spare} {
+    fail "[$inst getName] is a flop without scan"
+  } elseif {[string match SDF* $master] && $spare} {
+    fail "spare [$inst getName] is a scan flop"
+  }
+}
+
+# spare inputs on their tie net, spare clocks on the clock
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin getIoType] ne "INPUT" || [$pin getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      fail "spare input [$inst getName]/[[$pin getMTerm] getName] is open"
+    } elseif {[$pin getSigType] eq "CLOCK" && [string match $::env(SPARE_PREFIX)* [$net getName]]} {
+      fail "spare clock [$inst getName]/[[$pin getMTerm] getName] is on [$net getName]"
+    } elseif {[$pin getSigType] eq "SIGNAL" && ![string match $::env(SPARE_PREFIX)*_low [$net getName]]} {
+      fail "spare input [$inst getName]/[[$pin getMTerm] getName] is on [$net getName]"
+    }
+  }
+}
+
 if {$failures} {
   puts "floorplan check: $failures failures"
   exit 1

@@ -205,7 +205,7 @@ $(TOP)/checks/flow.pass: $(TOP)/place.odb flow/scripts/check_flow.tcl
 $(TOP)/checks/floorplan.pass: $(TOP)/place.def $(TOP)/floorplan.def flow/ptr_top/check_floorplan.tcl \
 		flow/ptr_top/power_sources.py $(TOP_CONFIG) signoff/ptr_top.limits.toml signoff/ptr_top_power.toml
 	mkdir -p $(dir $@)
-	CHECK_DEF=$< CHECK_LEFS='$(TOP_CHECK_LEFS)' FLOW_HOME=$(FLOW_HOME) \
+	CHECK_DEF=$< CHECK_LEFS='$(TOP_CHECK_LEFS)' FLOW_HOME=$(FLOW_HOME) SPARE_PREFIX=spare_ \
 	$(call pnr_script,flow/ptr_top/check_floorplan.tcl,$(TOP)/checks/floorplan.log)
 	tail -1 $(TOP)/checks/floorplan.log
 	python3 flow/ptr_top/power_sources.py $(TOP)/floorplan.def $(TOP)/checks/power_sources.toml

@@ -209,6 +209,23 @@ def main():
     check(not plain, f"flops without scan: {plain[:5]}")
     spare_scan = [inst.getName() for inst in block.getInsts() if is_spare(inst) and is_scan(inst)]
     check(not spare_scan, f"spare scan flops: {spare_scan[:5]}")
+
+    # spare inputs on their tie net, spare clocks on the clock
+    loose = []
+    for inst in block.getInsts():
+        if not is_spare(inst):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getIoType() != "INPUT" or iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = iterm.getNet()
+            if iterm.getSigType() == "CLOCK":
+                held = net is not None and not net.getName().startswith(targets["spare_prefix"])
+            else:
+                held = net is not None and net.getName().startswith(targets["spare_prefix"]) and net.getName().endswith("_low")
+            if not held:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not loose, f"spare inputs off their tie net or clock: {len(loose)} {loose[:3]}")
     chained = {}
     chain_count = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")])
     check(chain_count == targets["chains"], f"{chain_count} scan inputs against {targets['chains']} chains")
