@@ -64,11 +64,35 @@ set_signoff_parts -fitted_terms 0
 report_slack coupled
 
 # The last gasp of setup repair also moves clock-tree cells, and buffer removal takes out
-# cells of the closed layout, so both are left out and the tree stays as built.
+# cells of the closed layout, so both are left out and the tree stays as built. The
+# clock-tree cells are also locked while the repair legalizes its cells: in a work build
+# of release 1.3 it moved two of the tile's by 0.05 and 0.11 um, which sign-off's frozen
+# clock tree fails.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+      break
+    }
+  }
+}
+puts "crosstalk repair locks [llength $locked] clock-tree cells"
+
+# Without -hold_missed_only the hold repair also keeps slack in hand at ends that meet the
+# margin.
 repair_routed_timing -all_gains -rounds 8 \
   -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -extract_args "-pairs -ext_model_file $rules" \
-  -repair_args [concat -skip_last_gasp -skip_buffer_removal $::env(ECO_REPAIR_OPTIONS)]
+  -repair_args [concat -skip_last_gasp -skip_buffer_removal $::env(ECO_REPAIR_OPTIONS)] \
+  -hold_args {-hold_missed_only}
+
+foreach item $locked {
+  lassign $item inst status
+  $inst setPlacementStatus $status
+}
 
 extract_parasitics -pairs -for_timing -ext_model_file $rules
 report_slack "coupled after"

@@ -52,9 +52,11 @@ report_slack before
 report_checks -path_delay min -group_path_count 10 -format end -slack_max $::env(ROUTED_HOLD_MARGIN_PS)
 
 # Setup is met with margin at this stage, so only hold is repaired; the tree stays as built.
+# Without -hold_missed_only the repair also kept slack in hand at ends that met the margin,
+# and padded 13 failing ends with 1,477 cells in a work build of release 1.3.
 repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) \
   -extract_args "-ext_model_file $rules" -skip_design \
-  -repair_args {-skip_last_gasp -skip_buffer_removal}
+  -repair_args {-skip_last_gasp -skip_buffer_removal} -hold_args {-hold_missed_only}
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_slack after
