@@ -7,16 +7,19 @@ ECO_SCRIPT := flow/eco/vt_swap.tcl
 CROSSTALK_SCRIPT := tools/crosstalk_repair.tcl
 
 # The margins are held in the ECO's own session, whose extraction read the tile's setup
-# 4 to 9 ps below sign-off's and its hold within 0.1 ps.
-ECO_SETUP_MARGIN_PS := 5
+# 4 to 9 ps below sign-off's and its hold within 0.1 ps. The tile's swap keeps 15 ps of
+# setup: with spare cells in release 1.3 and 5 ps kept, its crosstalk repair ended with the
+# coupled setup at SS at -5.3 and -6.4 ps in two work builds, 20 ps below the plain reading.
+TILE_SWAP_SETUP_MARGIN_PS := 15
+TOP_SWAP_SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 5
 
-# $(call vt_swap,database,constraints,slow libraries,fast libraries,typical libraries,folder)
+# $(call vt_swap,database,constraints,slow libraries,fast libraries,typical libraries,folder,setup margin)
 define vt_swap
 mkdir -p $(6)
 ECO_SLOW_LIBS='$(3)' ECO_FAST_LIBS='$(4)' ECO_TYPICAL_LIBS='$(5)' ECO_DB=$(1) ECO_SDC=$(2) \
 ECO_SPEF=$(6)/eco.spef ECO_REPORT=$(6)/leakage.rpt ECO_OUT_DB=$(6)/vt_swap.odb \
-ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+ECO_SETUP_MARGIN_PS=$(7) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,$(ECO_SCRIPT),$(6)/vt_swap.log)
 endef
@@ -78,10 +81,10 @@ TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) DONT_USE_CE
 eco-tile: $(TILE_ECO)/eco.odb
 
 $(TILE_STAMPS)/eco: $(TILE)/final.odb FORCE
-	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(TILE_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TILE_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(TILE_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(TILE_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TILE_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
-	$(call vt_swap,$(TILE)/final.odb,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO))
+	$(call vt_swap,$(TILE)/final.odb,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),$(TILE_SWAP_SETUP_MARGIN_PS))
 	$(call crosstalk_repair,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),,$(TILE_CROSSTALK_HOLD_MARGIN_PS),$(TILE_CROSSTALK_OPTIONS))
 	$(call eco_views,$(TILE_SLOW_LIBS),$(TILE_ECO))
 	$(call eco_gds,$(TILE_ECO_FLOW),$(TILE_TOP),$(TILE_ECO))
@@ -147,10 +150,10 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELL
 eco-top: $(TOP_ECO)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/final.odb $(TILE_ECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(TOP_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
-	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO))
+	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_SWAP_SETUP_MARGIN_PS))
 	$(call crosstalk_repair,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_KEPT_PARTS),$(TOP_CROSSTALK_HOLD_MARGIN_PS),$(TOP_CROSSTALK_OPTIONS))
 	$(call eco_views,$(call top_eco_libs,SS,slow),$(TOP_ECO))
 	$(call eco_gds,$(TOP_ECO_FLOW),ptr_top,$(TOP_ECO))
