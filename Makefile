@@ -383,5 +383,6 @@ function-tile:
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
 include flow/eco/eco.mk
+include flow/meco/patch.mk
 include flow/handoff/handoff.mk
 include flow/handoff/crosstalk.mk

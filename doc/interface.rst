@@ -377,8 +377,10 @@ Freeze and lock
 ``cr_freeze[k]`` sampled high at edge e reaches tile k's ``freeze`` pin register at edge e+2,
 and the tile's angle updates stop from edge e+4 on. The Stokes, error, lock and history
 registers keep running during a freeze. ``cr_lock[k]`` at edge x is tile k's ``lock`` port
-after edge x-2. The tile's ``lock`` at edge x is its lock state after edge x-1, which is set
-when the error magnitude is at most the lock threshold.
+after edge x-2. The tile's ``lock`` at edge x is its lock state after edge x-1. From release
+1.3 the lock state is set when the error magnitude is at most the lock threshold T, and once
+set it is held while the error magnitude is at most T + 16, capped at 255 (Chimango-PTR
+specification, section Error and lock).
 
 Reset
 -----

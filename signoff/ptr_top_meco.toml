@@ -1,0 +1,49 @@
+include = ["signoff/ptr_top.limits.toml", "signoff/ptr_top_power.toml"]
+design = "designs/ptr_top_meco.json"
+
+[files]
+synth = "build/ptr_top/synth/ptr_top.v"
+def = "build/ptr_top/meco/meco.def"
+gds = "build/ptr_top/meco/meco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptr_top_shift.sdc"]
+
+# The tiles are the hysteresis ECO's tile, judged by its own configuration, with timing views
+# from its database.
+[[macro]]
+name = "ptr_tile"
+lef = "build/ptr_tile/meco/views/ptr_tile.lef"
+gds = "build/ptr_tile/meco/meco.gds"
+lib = { slow = "build/ptr_tile/meco/views/ptr_tile_slow.lib", typical = "build/ptr_tile/meco/views/ptr_tile_typical.lib", fast = "build/ptr_tile/meco/views/ptr_tile_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after the first placement, and the tiles' chains pass through"
+
+# The hysteresis lies inside the tiles, so the top's netlist, cells and pins stay as in the
+# leakage-recovery ECO and only its wiring may move.
+[frozen]
+start = "build/ptr_top/eco/eco.def"
+keep = ["netlist", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+reason = "the hysteresis changes only the tiles, whose outline and pins stay, so the top keeps its netlist, cells and pins and at most reroutes metal"
+
+# The SRAM models' 1.29 mW of leakage is fixed, as in the leakage-recovery ECO.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.30
