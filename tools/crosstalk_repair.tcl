@@ -30,6 +30,17 @@ if {$scan_guard > 0} {
   set_input_delay {*}$outside -max $budget -add_delay [get_ports scan_in*]
   set_output_delay {*}$outside -max $budget -add_delay [get_ports scan_out*]
 }
+
+# input guard
+# laypnr gives an input delay at its -reference_pin the common-path credit of the clock
+# path, which sign-off's timer does not (tools/routed_hold.tcl). With hold padded only where
+# it misses, the top's repair left cr_freeze[1] at -8.6 ps at FF in sign-off in a work build
+# of release 1.3. The inputs' min delays, all 0 in the constraints, are taken this much
+# earlier here.
+set input_guard $::env(ECO_INPUT_HOLD_GUARD_PS)
+if {$input_guard > 0} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_guard}] -add_delay [all_inputs -no_clocks]
+}
 extract_parasitics -pairs -for_timing -ext_model_file $rules
 
 proc report_slack {label} {
@@ -69,7 +80,7 @@ report_slack coupled
 # of release 1.3 it moved two of the tile's by 0.05 and 0.11 um, which sign-off's frozen
 # clock tree fails.
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [expr {$::env(ECO_LOCK_CLOCK_TREE) ? [[ord::get_db_block] getInsts] : {}}] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -81,13 +92,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "crosstalk repair locks [llength $locked] clock-tree cells"
 
-# Without -hold_missed_only the hold repair also keeps slack in hand at ends that meet the
-# margin.
+# The level chooses its hold options. Without -hold_missed_only the hold repair also keeps
+# slack in hand at ends that meet the margin.
 repair_routed_timing -all_gains -rounds 8 \
   -setup_margin $::env(ECO_SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -extract_args "-pairs -ext_model_file $rules" \
   -repair_args [concat -skip_last_gasp -skip_buffer_removal $::env(ECO_REPAIR_OPTIONS)] \
-  -hold_args {-hold_missed_only}
+  -hold_args $::env(ECO_HOLD_OPTIONS)
 
 foreach item $locked {
   lassign $item inst status
