@@ -13,8 +13,22 @@ SYNTH_DONT_USE='$(6)' SYNTH_STAGES='$(7)' \
 $(SYNTH_EXE) tools/synth.tcl > $(8) 2>&1 || { tail -20 $(8); exit 1; }
 endef
 
+# mapping onto spare cells
+# $(call spare_map,cone,module,libraries,masters,netlist,log,barred masters): maps a cone of
+# plain expressions onto the spare cells' masters alone, for a metal-only change. It is one
+# shell command, so that a loop of mappings can hold it, and the barred masters may be a
+# shell expansion.
+SPARE_MAP_BUFFER := BUFx2_ASAP7_75t_R
+define spare_map
+mkdir -p $(dir $(5)) && SPARE_MAP_THREADS=$(THREADS) SPARE_MAP_SOURCE='$(1)' SPARE_MAP_TOP='$(2)' \
+SPARE_MAP_LIBS='$(3)' SPARE_MAP_CELLS='$(4)' SPARE_MAP_BARRED="$(7)" SPARE_MAP_BUFFER=$(SPARE_MAP_BUFFER) \
+SPARE_MAP_NETLIST="$(5)" $(SYNTH_EXE) tools/spare_map.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+endef
+
 # place and route
-# The flow's makefile takes the router in place of OpenROAD, with OpenROAD's commands.
+# The flow's makefile takes the router in place of OpenROAD, with OpenROAD's commands. The
+# router's own count of opens, dead ends and rings of wire serves the metal-only edit.
+PNR_WIRING_CHECK := check_wiring
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
