@@ -40,13 +40,24 @@ CROSSTALK_SCAN_GUARD_PS := 80
 # cures (tools/top_global_place.tcl).
 TILE_CROSSTALK_OPTIONS := -skip_vt_swap
 TOP_CROSSTALK_OPTIONS := -skip_vt_swap
+
+# Both levels pad only the hold ends that miss. The top's inputs are guarded as in its
+# routed hold repair: without the guard cr_freeze[1] missed hold at FF by 8.6 ps in
+# sign-off (work build of release 1.3).
+TILE_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
+TOP_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
+TOP_CROSSTALK_INPUT_HOLD_GUARD_PS := $(TOP_ROUTED_INPUT_HOLD_GUARD_PS)
+# The tile's clock-tree cells are locked during its repair, whose legalization moved two of
+# them in a work build, which the frozen clock tree fails. The top's stayed in place.
+TILE_CROSSTALK_LOCK_CLOCK_TREE := 1
+TOP_CROSSTALK_LOCK_CLOCK_TREE := 0
 TOP_KEPT_PARTS := -noise_cures 0
 
-# $(call crosstalk_repair,constraints,slow libraries,fast libraries,typical libraries,folder,parts kept,hold margin,options)
+# $(call crosstalk_repair,constraints,slow libraries,fast libraries,typical libraries,folder,parts kept,hold margin,options,input hold guard,hold options,clock tree locked)
 define crosstalk_repair
 ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' ECO_TYPICAL_LIBS='$(4)' ECO_DB=$(5)/vt_swap.odb ECO_SDC=$(1) \
 ECO_OUT_DB=$(5)/eco.odb ECO_REPORT=$(5)/leakage.rpt ECO_POWER=$(5)/power_crosstalk.json ECO_KEPT_PARTS='$(6)' \
-ECO_SCAN_GUARD_PS=$(CROSSTALK_SCAN_GUARD_PS) ECO_REPAIR_OPTIONS='$(8)' \
+ECO_SCAN_GUARD_PS=$(CROSSTALK_SCAN_GUARD_PS) ECO_REPAIR_OPTIONS='$(8)' ECO_INPUT_HOLD_GUARD_PS=$(9) ECO_HOLD_OPTIONS='$(10)' ECO_LOCK_CLOCK_TREE=$(11) \
 ECO_SETUP_MARGIN_PS=$(CROSSTALK_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(7) \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,$(CROSSTALK_SCRIPT),$(5)/crosstalk_repair.log)
@@ -81,11 +92,11 @@ TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) DONT_USE_CE
 eco-tile: $(TILE_ECO)/eco.odb
 
 $(TILE_STAMPS)/eco: $(TILE)/final.odb FORCE
-	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(TILE_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(TILE_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TILE_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TILE)/final.odb $(TILE_SDC) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(TILE_ECO_LIBS) $(TILE_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TILE_ECO_FLOW) $(TILE_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TILE_CROSSTALK_HOLD_MARGIN_PS) $(TILE_CROSSTALK_HOLD_OPTIONS) $(TILE_CROSSTALK_LOCK_CLOCK_TREE) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TILE_ECO)/eco.odb: $(TILE_STAMPS)/eco
 	$(call vt_swap,$(TILE)/final.odb,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),$(TILE_SWAP_SETUP_MARGIN_PS))
-	$(call crosstalk_repair,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),,$(TILE_CROSSTALK_HOLD_MARGIN_PS),$(TILE_CROSSTALK_OPTIONS))
+	$(call crosstalk_repair,$(TILE_SDC),$(call asap7_libs,SS,$(TILE_VT)),$(call asap7_libs,FF,$(TILE_VT)),$(call asap7_libs,TT,$(TILE_VT)),$(TILE_ECO),,$(TILE_CROSSTALK_HOLD_MARGIN_PS),$(TILE_CROSSTALK_OPTIONS),0,$(TILE_CROSSTALK_HOLD_OPTIONS),$(TILE_CROSSTALK_LOCK_CLOCK_TREE))
 	$(call eco_views,$(TILE_SLOW_LIBS),$(TILE_ECO))
 	$(call eco_gds,$(TILE_ECO_FLOW),$(TILE_TOP),$(TILE_ECO))
 	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
@@ -150,11 +161,11 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELL
 eco-top: $(TOP_ECO)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/final.odb $(TILE_ECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(TOP_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py,$(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(TOP_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(TOP_CROSSTALK_INPUT_HOLD_GUARD_PS) $(TOP_CROSSTALK_HOLD_OPTIONS) $(TOP_CROSSTALK_LOCK_CLOCK_TREE) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
 	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_SWAP_SETUP_MARGIN_PS))
-	$(call crosstalk_repair,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_KEPT_PARTS),$(TOP_CROSSTALK_HOLD_MARGIN_PS),$(TOP_CROSSTALK_OPTIONS))
+	$(call crosstalk_repair,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_KEPT_PARTS),$(TOP_CROSSTALK_HOLD_MARGIN_PS),$(TOP_CROSSTALK_OPTIONS),$(TOP_CROSSTALK_INPUT_HOLD_GUARD_PS),$(TOP_CROSSTALK_HOLD_OPTIONS),$(TOP_CROSSTALK_LOCK_CLOCK_TREE))
 	$(call eco_views,$(call top_eco_libs,SS,slow),$(TOP_ECO))
 	$(call eco_gds,$(TOP_ECO_FLOW),ptr_top,$(TOP_ECO))
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
