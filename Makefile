@@ -347,15 +347,16 @@ SIGNOFF_RECORD ?=
 # Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
 # simulation, scan shift, Vt mix, flat timing) and the whole sign-off, tile before top,
 # because the top's levels check needs the tile's own passing run. Then the leakage ECO of
-# both levels, the hand-off from the ECO databases with the same checks on it, the ECO's
-# sign-off in the same order, and the hand-off's timing against that sign-off.
+# both levels and its sign-off in the same order, the metal-only ECO on it, the hand-off
+# from the metal-ECO databases with the same checks on it, the metal ECO's sign-off, and
+# the hand-off's timing against that sign-off.
 .PHONY: signoff
-signoff: four-state signoff-tile signoff-top handoff handoff-checks signoff-eco handoff-agreement crosstalk
+signoff: four-state signoff-tile signoff-top signoff-eco handoff handoff-checks signoff-meco handoff-agreement crosstalk
 
 # release
-# The release bars of sign-off on the four configurations, tile before top, after make
+# The release bars of sign-off on the six configurations, tile before top, after make
 # signoff has built and judged them.
-RELEASE_CONFIGS := ptr_tile ptr_top ptr_tile_eco ptr_top_eco
+RELEASE_CONFIGS := ptr_tile ptr_top ptr_tile_eco ptr_top_eco ptr_tile_meco ptr_top_meco
 define release_runs
 $(foreach config,$(RELEASE_CONFIGS),
 signoff run signoff/$(config).toml --release -j $(THREADS) --out $(BUILD)/signoff/release/$(config))
@@ -368,11 +369,13 @@ release:
 # continuous integration
 # Function checks at both levels (coverage and mutants included), the four-state
 # simulation, the model's own tests, the tile's flow through global placement with its
-# equivalence proof, the early sign-off and the floorplan checks of both levels.
+# equivalence proof, the early sign-off and the floorplan checks of both levels, and the
+# model tests and function checks of the lock-hysteresis copy.
 CI_JOBS ?= 7
 
 .PHONY: ci model-test function-tile function-top
-ci: model-test four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top
+ci: model-test four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
+	model-test-meco function-tile-meco function-top-meco
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -384,5 +387,6 @@ function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
 include flow/eco/eco.mk
 include flow/meco/patch.mk
+include flow/meco/meco.mk
 include flow/handoff/handoff.mk
 include flow/handoff/crosstalk.mk

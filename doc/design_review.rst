@@ -11,7 +11,8 @@ first RTL, as traffic and channel scenarios of the loop, the deskew buffers and 
 configuration path. The third set comes from the crosstalk estimate of the release 1.0
 hand-off, one case for each class of net whose coupled delay was read. The fourth set was
 worked through the release 1.2 top's hold plan against the sign-off reports of a work build,
-after that build was made.
+after that build was made. The fifth set was worked through the spare-cell plan and the
+metal-only ECO method of release 1.3 before the base layers were rebuilt for the release.
 
 First review
 ------------
@@ -413,3 +414,124 @@ pins are estimates because the timing views of the memories are typical only.
      - ``make signoff`` ran on a clean build of 7156ed6 and passed, with SIGNOFF PASS in all
        four configurations.
      - ``make signoff`` (release_1_2)
+
+Spare cells and metal-only changes
+----------------------------------
+
+These cases were worked through the specification's sections Spare cells and Metal-only
+changes, the placement script and its settings, against a work build with the first spare
+mix (325 tile spares, 53 top clusters), before the base was rebuilt for release 1.3.
+Distances are x plus y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The lock cone cannot be bound. The lock register lies 2.2 um from the tile's north
+       edge, and within the 26 um reach lie four clusters with 8 INVx1, while every mapping
+       of the cone needs 35 to 101 gates with 10 to 29 INVx1.
+     - serious
+     - Four INVx1 in each tile cluster (375 spares). The stage maps again with a short
+       master barred before it stops, and the cone reuses existing nets.
+     - The metal-ECO stage on the release 1.3 base, and its record
+   * - S2
+     - The lock path has 392.7 ps of setup at SS and 46.9 ps of hold at FF. The wire to the
+       farthest cluster needed costs about 39 ps by the plan's rule.
+     - none
+     - None needed.
+     - Sign-off slack of ``ptr_tile_meco``
+   * - S3
+     - At 1,458 of 1,846 tile registers fewer than 8 AO22 lie within 26 um, so an 8-bit
+       multiplexer stops the stage although other masters within reach would make it.
+     - serious
+     - The re-mapping with the short master barred.
+     - The metal-ECO stage, and the reach failure case ``make spare-reach-test``
+   * - S4
+     - At the top the binding reach (26 um) was shorter than the placement reach (45 um).
+       28 top registers had no spare within 26 um, and no register has more than 30 spare
+       gates within 40 um, against the plan's 50.
+     - serious
+     - The top binds within its placement reach. The specification states the smaller
+       stock and that a larger change at the top takes spares from farther away. Not fixed
+       further: the top's clusters stay at seven cells.
+     - Open, no metal change at the top in release 1.3
+   * - S5
+     - Twelve of the top's own register paths have less than the 90 ps that the top's reach
+       costs (65.5 ps at the least, in the configuration decoder).
+     - minor
+     - The specification names them. A change there takes the nearest spares only.
+     - None; no metal change at the top in release 1.3
+   * - S6
+     - The top's pitch, register count and reach differed between the specification and the
+       settings, and three figures were placeholders.
+     - minor
+     - One set of figures in the specification.
+     - Reading of the specification against the settings
+   * - S7
+     - The lock stays set also at T = 239, where T + 16 is exactly 255, not only from 240.
+     - minor
+     - The specification says 239 or more.
+     - ``+test=hysteresis`` at T = 239, 240 and 255
+   * - S8
+     - A spare flop has no scan input, so a bound spare flop is a working register on no
+       chain, which the tile's check exempted by name.
+     - minor
+     - The floorplan checks hold every spare input on its tie net in the base. A change
+       that uses a spare flop must say so in its record. The lock change uses none.
+     - ``make check-tile-floorplan`` and the top's floorplan check
+   * - S9
+     - The top's floorplan check had no rule against flops without scan.
+     - minor
+     - It now fails a flop without scan outside the spares, and a spare scan flop.
+     - The top's floorplan check, seen failing with the spare prefix changed
+   * - S10
+     - In the first work build every spare flop's clock pin was left open, because the
+       script connected SIGNAL pins only, and no project check would have caught it.
+     - minor
+     - The script connects CLOCK pins. The floorplan checks fail a spare input off its tie
+       net or a spare clock off the clock.
+     - Sign-off structure, and both floorplan checks, seen failing on a cut DEF
+   * - S11
+     - Spare flops in scan shift and four-state simulation: D is tied low and QN open, so
+       they are known after the first edge and no chain passes them.
+     - none
+     - None needed.
+     - Sign-off gatesim, and the scan shift simulations of the hand-off
+   * - S12
+     - The spares leak 38 nW in a tile and 43 nW at the top, against margins of 3.8 and
+       7.8 uW to the leakage goals.
+     - none
+     - None needed.
+     - Sign-off power and goals of the ECO and metal-ECO configurations
+   * - S13
+     - One TIELOx1 drives 25 inputs in the tile and 12 at the top, over 2 to 10 um of wire.
+       The Liberty sets no limit there, and the router's warning RSZ-9918 names the ties.
+     - none
+     - None needed.
+     - Sign-off electrical, drc and lvs
+   * - S14
+     - Equivalence with spares whose outputs are open passed on the base. After the ECO the
+       old lock logic stays in place with an open output.
+     - none shown
+     - None needed.
+     - Sign-off equiv and rtl of ``ptr_tile_meco``
+   * - S15
+     - The tile's frozen table put no bound on rerouted nets, although the plan holds every
+       other net, and the router also moves neighbours and clock trunks.
+     - minor
+     - The frozen tables keep the clock tree too, and the stage compares the DEF's nets
+       before and after and fails where a net outside the changed ones differs.
+     - Sign-off frozen of ``ptr_tile_meco``, and the stage's net comparison
+   * - S16
+     - Three top clusters stand in the hold buffer strips beside the memories, under 1% of a
+       strip each.
+     - none
+     - None needed.
+     - None
+

@@ -1,0 +1,20 @@
+module spare_reach_parity (in_0, in_1, in_2, in_3, in_4, in_5, in_6, in_7, in_8, in_9, in_10, in_11, in_12, in_13, in_14, in_15, next_0);
+  input in_0;
+  input in_1;
+  input in_2;
+  input in_3;
+  input in_4;
+  input in_5;
+  input in_6;
+  input in_7;
+  input in_8;
+  input in_9;
+  input in_10;
+  input in_11;
+  input in_12;
+  input in_13;
+  input in_14;
+  input in_15;
+  output next_0;
+  assign next_0 = in_0 ^ in_1 ^ in_2 ^ in_3 ^ in_4 ^ in_5 ^ in_6 ^ in_7 ^ in_8 ^ in_9 ^ in_10 ^ in_11 ^ in_12 ^ in_13 ^ in_14 ^ in_15;
+endmodule
