@@ -148,8 +148,8 @@ TOP_MECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CEL
 .PHONY: meco-top
 meco-top: $(TOP_MECO)/meco.odb
 
-$(TOP_STAMPS)/meco: $(TOP_ECO)/eco.odb $(TILE_MECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP_ECO)/eco.odb $(TOP_ECO)/eco.def $(TOP_ECO)/eco.v $(TILE_MECO_VIEW_FILES) flow/scripts/gds_clear_dates.py,$(TOP_MECO_FLOW) $(value meco_gds))
+$(TOP_STAMPS)/meco: $(TOP_ECO)/eco.odb $(TOP_ECO)/parasitics.spef $(TILE_MECO_VIEW_FILES) FORCE
+	$(call content_stamp,$@,$(TOP_ECO)/eco.odb $(TOP_ECO)/eco.def $(TOP_ECO)/eco.v $(TOP_ECO)/parasitics.spef $(TILE_MECO_VIEW_FILES) flow/scripts/gds_clear_dates.py,$(TOP_MECO_FLOW) $(value meco_gds))
 
 # $(call meco_gds,flow command,design,folder): the flow's own GDS merge on the DEF
 define meco_gds

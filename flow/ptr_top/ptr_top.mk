@@ -33,9 +33,12 @@ TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
 # hold margin of the routed repair, against the router's own extraction; the repair pads
 # well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow)
 TOP_ROUTED_HOLD_MARGIN_PS := 0
-# The input ports get this much more, the common-path credit that the router's timer gives
-# an input delay at its reference pin and sign-off's does not.
-TOP_ROUTED_INPUT_HOLD_GUARD_PS := 10
+# The input ports get this much more. The router's timer gives an input delay at its
+# reference pin a common-path credit that sign-off's does not (up to 10 ps), and flat timing
+# counts the port budgets from the mean clock arrival of every register, tiles included,
+# about 23 ps before the top's own. With 10 ps the work build's flat hold at FF missed by
+# 14.9 ps on 74 ends.
+TOP_ROUTED_INPUT_HOLD_GUARD_PS := 30
 TOP_FLOW_INPUTS := $(TOP_CONFIG) $(TOP_SDC) tools/tools.mk flow/ptr_top/outline.py \
 	$(TILE_VIEWS)/ptr_tile.lef $(foreach corner,slow fast,$(TILE_VIEWS)/ptr_tile_$(corner).lib)
 
@@ -131,7 +134,7 @@ $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_views,route,5_route,5_route)
 
 # final report and GDS, merged with the tile's own
-$(TOP_STAMPS)/finish: $(TOP)/route.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP)/route.odb $(TILE_VIEWS)/ptr_tile.gds FORCE
 	$(call content_stamp,$@,$(TOP)/route.odb $(TOP_FLOW_INPUTS) $(TILE_VIEWS)/ptr_tile.gds flow/ptr_top/supply_rc.tcl flow/scripts/gds_clear_dates.py,$(TOP_HOLD_DONT_USE))
 
 $(TOP)/final.odb: $(TOP_STAMPS)/finish
