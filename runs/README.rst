@@ -40,7 +40,7 @@ release_1_1            f94fb16  tile    ECO hand-off    +30.4      0      +6.6  
 release_1_1            f94fb16  top     ECO hand-off    +51.9      0      +6.3        0         0      SIGNOFF PASS
 release_1_1            f94fb16  top     flat, hand-off  +30.4      0      +1.6        n/a       n/a    181,758 kit cells
 input_hold             f94fb16  top     hold budget     +43.4      0      +9.0        n/a       n/a    5,397 hold cells
-input_hold             efa4f6b  top     ECO hand-off    n/a        n/a    -0.8 (flat) n/a       n/a    make signoff stopped
+input_hold             efa4f6b  top     ECO hand-off    n/a        n/a    -0.8 flat   n/a       n/a    make signoff stopped
 release_1_2            7156ed6  tile    sign-off        +30.1      0      +9.7        0         0      SIGNOFF PASS
 release_1_2            7156ed6  top     sign-off        +57.1      0      +5.7        0         0      17,605 cells, PASS
 release_1_2            7156ed6  tile    ECO hand-off    +30.4      0      +6.6        0         0      SIGNOFF PASS

@@ -21,3 +21,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 931 "took [llength $::memory_clock_pins] memory clock pins off the clock net"
+
+# spare flops off the clock net
+# Their data input is tied low and their output is open, so they are hung on the nearest
+# leaf after the tree is built and do not steer how the tree builder clusters and balances
+# the working registers.
+set ::spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  lappend ::spare_clock_pins $pin
+}
+utl::info FLW 936 "took [llength $::spare_clock_pins] spare flop clock pins off the clock net"
+

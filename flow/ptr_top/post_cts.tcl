@@ -36,6 +36,22 @@ if {[llength $leaves] == 0} {
   utl::error FLW 932 "the clock tree has no ungated leaf nets"
 }
 
+# spare flops onto their nearest leaf
+foreach pin $::spare_clock_pins {
+  lassign [$pin getAvgXY] - x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $net
+      set nearest $distance
+    }
+  }
+  $pin connect $best
+}
+utl::info FLW 937 "hung [llength $::spare_clock_pins] spare flops on their nearest leaves"
+
 # memories onto the tree
 # Each memory gets a buffer of its own, fed from the net two levels above its nearest
 # leaf, so it is clocked about one buffer delay before the registers around it. That
