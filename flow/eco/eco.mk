@@ -41,12 +41,13 @@ CROSSTALK_SCAN_GUARD_PS := 80
 TILE_CROSSTALK_OPTIONS := -skip_vt_swap
 TOP_CROSSTALK_OPTIONS := -skip_vt_swap
 
-# Both levels pad only the hold ends that miss. The top's inputs are guarded as in its
-# routed hold repair: without the guard cr_freeze[1] missed hold at FF by 8.6 ps in
-# sign-off (work build of release 1.3).
+# Both levels pad only the hold ends that miss. The top's inputs are guarded by 20 ps: without
+# a guard cr_freeze[1] missed sign-off's hold at FF by 8.6 ps, with 10 ps flat timing's hold
+# at FF missed by 1.1 ps on cr_freeze[4], and with 30 ps, as in the routed hold repair,
+# sign-off's setup at SS missed by 1.3 ps on cr_freeze[0] (work builds of release 1.3).
 TILE_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
 TOP_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
-TOP_CROSSTALK_INPUT_HOLD_GUARD_PS := $(TOP_ROUTED_INPUT_HOLD_GUARD_PS)
+TOP_CROSSTALK_INPUT_HOLD_GUARD_PS := 20
 # The tile's clock-tree cells are locked during its repair, whose legalization moved two of
 # them in a work build, which the frozen clock tree fails. The top's stayed in place.
 TILE_CROSSTALK_LOCK_CLOCK_TREE := 1
