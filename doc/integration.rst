@@ -10,13 +10,17 @@ carrier recovery on the east, and clock, reset and scan on the south. The ports,
 and cycle relations are specified in the Chimango-PTR interface, and the port budgets in the
 Chimango-PTR specification, section Port budgets.
 
-Each level is handed off from its leakage-recovery ECO database, which passes a sign-off of
-its own. Every figure below names the run record that gave it. Figures marked
+Each level is handed off from its metal-ECO database, which passes a sign-off of its own. It
+is the leakage-recovery ECO database with the release 1.3 change, lock hysteresis in the tile,
+made in metal on spare cells. Before release 1.3 each level was handed off from its
+leakage-recovery ECO database. Every figure below names the run record that gave it. Figures marked
 ``release_1_0`` come from the release build of both levels from a clean checkout. Figures
 marked ``release_1_1`` come from the build of release 1.1, in which the ECO of both levels
 ends with a crosstalk repair. Its closed databases are those of release 1.0. Figures marked
 ``release_1_2`` come from the build of release 1.2, which rebuilds the top's closed database
 and repeats the tile's. The tile's figures in that build equal those of release 1.1.
+Figures marked ``release_1_3`` come from the build of release 1.3, which rebuilds both levels
+with spare cells in their base layers and makes the lock hysteresis by a metal-only ECO.
 
 Hand-off views
 --------------
@@ -624,6 +628,51 @@ brought the tile to 0.0298 mW (leakage_eco) and the top to 1.292 mW in the route
 and almost none in the top. The tiles' leakage is not in the top's figure, because the tile's
 timing views carry none. With its eight ECO tiles, the block leaks about 1.58 mW at TT,
 against 1.73 mW with the closed tiles (release_1_2).
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for later metal-only changes (Chimango-PTR
+specification, section Spare cells). Each cluster is one row of RVT gates, one spare flop and
+one ``TIELOx1`` that holds every spare input low. The outputs are open, and the spare flop's
+clock is on ``clk``. The spares are on no scan chain. Their
+names begin with ``spare_``: ``spare_NN_MASTER_K`` for a cell, ``spare_NN_tie`` for the tie
+cell and ``spare_NN_low`` for its net, where NN is the cluster.
+
+==========  ========  ===============================================================  ======
+Level       Clusters  Spares by master                                                 Total
+==========  ========  ===============================================================  ======
+ptr_tile    25        INVx1 100, NAND2x1 50, NOR2x1 50, AOI21x1 25, OAI21x1 25,        375
+                      AO22x1 25, XOR2x2 25, XNOR2x2 25, DFFHQNx1 25, TIELOx1 25
+ptr_top     55        INVx1, NAND2x1, NOR2x1, AO22x1, XOR2x2, DFFHQNx1 and TIELOx1,    385
+                      55 of each
+==========  ========  ===============================================================  ======
+
+A netlist reader sees the spares as ordinary cells. Equivalence, ATPG and power tools should
+treat them as unused logic with constant inputs. The spare flops are plain flops whose data
+input is tied low, so a scan tool finds them off the chains and constant. In the tile's
+hand-off, 29 of the tile's spares and the tie net of cluster 09 carry the lock change
+(section Metal-only ECO), and the rest are free.
+
+Metal-only ECO
+--------------
+
+Release 1.3 adds lock hysteresis to every tile (Chimango-PTR interface, section Freeze and
+lock). A tile's lock state is set when its error magnitude is at most the lock threshold T
+and is then held while the error magnitude is at most T + 16, capped at 255. Carrier recovery
+therefore sees ``cr_lock`` drop only when the error has risen 16 above the threshold, and not
+on single samples while a channel settles. With T of 239 or more the lock, once set, stays set
+until reset.
+
+The change was made in metal on the tile's leakage-recovery ECO database. Synthesis of the
+patched RTL gave a changed cone of 16 gates, which was bound to 29 spares in six clusters,
+within 23.4 um of the pins that they join. The edit rerouted 56 nets on M2 to M6 and added,
+moved or removed no cell. The old comparator stays in place with an open output, and its
+inputs are moved to the spare tie net of cluster 09. Sign-off's frozen check holds the tile's
+base layers, clock tree, pins, pin order, outline and ports to the leakage-recovery ECO
+database, so the base masks of the two are the same. The top's own layout does not change,
+and its GDS merges the changed tile. The run record lock_hysteresis_eco gives the cone, the
+binding, the rerouted nets and the timing before and after.
 
 Memory models
 -------------

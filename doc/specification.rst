@@ -667,21 +667,22 @@ them counted.
 Cluster pitch
 ~~~~~~~~~~~~~
 
-A change reaches a cluster from its sources and returns to its register, so the distance from
-a register to its cluster costs wire twice. An x1 spare at SS adds about 6.4 ps per fF of load
+A change reaches a cluster from its sources and returns to its register, so the distance from a
+register to its cluster costs wire twice. An x1 spare at SS adds about 6.4 ps per fF of load
 (``NAND2x1_ASAP7_75t_R``), and routed wire has about 0.173 fF per um, so each micron that a
-spare drives costs about 1.1 ps, and each micron between a register and its cluster about
-2.2 ps. The tile's clusters stand on a 13.2 um grid, five by five over its core, so no register
-is more than about 13 um (x plus y) from a cluster. That costs about 30 ps, which a path with
-5% of the period as slack can take. The top's registers lie along its bands and channels. A
-cluster stands in every 36 um square of the grid that holds one of them, and no register is
-more than about 40 um from a cluster. That costs about 90 ps, which most of the top's paths
-between its own registers carry. Twelve of them, in the configuration decoder and one buffer
-band, have less (65.5 ps at the least, in a work build), so a change there takes the nearest
-spares only. Within its reach each tile register has 33 or more spare gates. At the top only
-5 to 30 lie within 40 um of a register, so a change of 50 gates at the top takes spares from
-farther away and needs the slack for it. The placement step stops when a register lies beyond the reach
-(20 um in the tile, 45 um at the top).
+spare drives costs about 1.1 ps, and each micron between a register and its cluster about 2.2
+ps. The tile's clusters stand on a 13.2 um grid, five by five over its core, so no register is
+more than about 13 um (x plus y) from a cluster. That costs about 30 ps, which a path with 5%
+of the period as slack can take. The top's registers lie along its bands and channels. A
+cluster stands in every 36 um square of the grid that holds one of them. The farthest register
+lay 44.0 um from a cluster in the release 1.3 build, which costs about 97 ps, and most of the
+top's paths between its own registers carry that. Twelve of them, in the configuration decoder
+and one buffer band, have less (65.5 ps at the least, in a work build), so a change there takes
+the nearest spares only. Within its reach each tile register has 33 or more spare gates. At the
+top only 5 to 30 lie within 40 um of a register, so a change of 50 gates at the top takes
+spares from farther away and needs the slack for it. The placement step stops when a register
+lies beyond the reach (20 um in the tile, 45 um at the top). In the tile the farthest register
+lay 13.0 um from a cluster.
 
 Placement and hold
 ~~~~~~~~~~~~~~~~~~
@@ -690,7 +691,10 @@ The clusters are placed after global placement by a script that finds the level'
 by query, bins them on the grid and puts a cluster, one row of cells, at the register centroid
 of each bin. Legal placement then moves the cells to free sites. One ``TIELOx1`` in each
 cluster holds every spare input low, and the outputs are left open. The spare flop's clock is
-on ``clk``, so it is a sink of the clock tree and a change needs no clock edit. The spare gates,
+on ``clk``, so a change needs no clock edit. In the tile it is a sink of the clock tree. At the
+top the spare flops come off the clock before the tree is built and hang on their nearest leaf
+after it, as the memories do, because as sinks they changed how the tree builder clustered the
+working registers and one port register then missed its 47 ps window by 0.8 ps. The spare gates,
 the tie cells and their nets are marked dont_touch, so that every repair, the Vt swap and the
 crosstalk repair leave them as they are. The spare flops stay free, because the tree builder
 stops on a sink that it may not touch, and no repair has reason to change a flop whose data

@@ -7,10 +7,11 @@ chain in ``flow/meco/``. The change is the ECO's patch, applied to a copy of the
 build folder. Every figure below comes from the router's own timing session, with extracted
 wires, at SS and FF in the functional mode. Sign-off was not run on the result.
 
-The figures of the first sections come from one run of the chain at commit 7dd8ce9, on the
-ECO database of that commit's build, whose clusters hold four inverters each (375 spares).
-The run used a cut slack of 100 ps, a reach of 26 um and up to four rounds. The last sections
-keep the earlier attempts.
+The figures of the first sections come from one run of the chain in a work build of the tree
+that release 1.3 was built from (commit 3b6d68d on, base unchanged since), on the tile's ECO
+database whose clusters hold four inverters each (375 spares). The run used a cut slack of
+100 ps, a reach of 26 um and up to four rounds. The release build's own figures are in the
+section Sign-off, and the last sections keep the earlier attempts.
 
 Changed cone
 ------------
@@ -198,11 +199,31 @@ load of ``_20503_`` (INVx1) from 1.7 to 3.4 fF, and the tile's worst setup at SS
 and the router moved one M1-M2 via of ``_01958_`` by 0.108 um, which keeping the wires of the
 nets that only gained a pin cured.
 
+DRC windows
+-----------
+
+Sign-off's DRC deck runs on sampled windows of the die, 36 of its 49 windows of about
+10.8 um in the tile. The route points of the 56 changed nets in the metal-ECO DEF were
+counted against the windows that the work build's sign-off of ``ptr_tile_meco`` ran on
+(``build/signoff/ptr_tile_meco/drc/window*.gds``, window taken as the extent of its shapes on
+GDS layer 21): 1,286 of the 1,787 points lie in eight windows (2, 8, 15, 19, 25, 26, 30 and
+33), the rest in windows that the deck did not run. The router's own check found no
+violation on the whole layout after the edit.
+
+Sign-off
+--------
+
+The work build's whole sign-off of ``ptr_tile_meco`` passed every check but ``record``, which
+failed only because ``runs/signoff.csv`` had no row for the configuration yet: frozen (base
+layers, clock tree, pins, pin order, outline, ports), equiv against the patched netlist, rtl
+against the patched RTL, gatesim, bench with the hysteresis run, mutants, drc, lvs, slack
+(setup +27.1 ps at SS, hold +6.7 ps at FF) and the leakage goal. The release build's figures
+are in the record release_1_3.
+
 Not checked
 -----------
 
-Sign-off, its equivalence check and the gate-level simulation were not run on the result.
-The ECO's patch applied to its document hunk in the specification only with a fuzz of 2 at
-7dd8ce9, whose section Error and lock already carries the release 1.3 paragraph. The RTL
-hunk applied exactly. The edit's error for violations away from a bound spare has not been
-seen to fail.
+The edit's error for violations away from a bound spare has not been seen to fail. The
+signature matching that finds the cone is a heuristic, whose result sign-off's equivalence
+check then proves. The patch no longer carries the documents' hunks, since the main
+specification and interface notes state the release 1.3 rule themselves.
