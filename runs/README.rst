@@ -46,6 +46,13 @@ release_1_2            7156ed6  top     sign-off        +57.1      0      +5.7  
 release_1_2            7156ed6  tile    ECO hand-off    +30.4      0      +6.6        0         0      SIGNOFF PASS
 release_1_2            7156ed6  top     ECO hand-off    +56.8      0      +13.3       0         0      21,015 cells, PASS
 release_1_2            7156ed6  top     flat, hand-off  +30.4      0      +6.6        n/a       n/a    coupled hold -3.0
+release_1_3            eb9972c  tile    sign-off        +23.8      0      +10.5       0         0      SIGNOFF PASS
+release_1_3            eb9972c  top     sign-off        +12.7      0      +2.3        0         0      17,761 cells, PASS
+release_1_3            eb9972c  tile    ECO sign-off    +27.1      0      +6.7        0         0      SIGNOFF PASS
+release_1_3            eb9972c  top     ECO sign-off    +22.7      0      +2.8        0         0      18,098 cells, PASS
+lock_hysteresis_eco    eb9972c  tile    metal ECO       +27.1      0      +6.7        0         0      29 spares, 0 added
+release_1_3            eb9972c  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
+release_1_3            eb9972c  top     flat, hand-off  +27.1      0      +2.8        n/a       n/a    coupled -18.7 / -9.2
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

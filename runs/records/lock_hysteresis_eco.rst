@@ -204,21 +204,24 @@ DRC windows
 
 Sign-off's DRC deck runs on sampled windows of the die, 36 of its 49 windows of about
 10.8 um in the tile. The route points of the 56 changed nets in the metal-ECO DEF were
-counted against the windows that the work build's sign-off of ``ptr_tile_meco`` ran on
-(``build/signoff/ptr_tile_meco/drc/window*.gds``, window taken as the extent of its shapes on
-GDS layer 21): 1,286 of the 1,787 points lie in eight windows (2, 8, 15, 19, 25, 26, 30 and
-33), the rest in windows that the deck did not run. The router's own check found no
-violation on the whole layout after the edit.
+counted against the windows that the release build's sign-off of ``ptr_tile_meco`` ran on
+(``build/signoff/ptr_tile_meco/drc/window*.gds``, a window taken as the extent of its shapes
+on GDS layer 21): 1,286 of the 1,787 points lie in eight windows (2, 8, 15, 19, 25, 26, 30 and
+33), and the rest in windows that the deck did not run. The work build's sign-off sampled
+the same windows. The router's own check found no violation on the whole layout after the
+edit.
 
 Sign-off
 --------
 
-The work build's whole sign-off of ``ptr_tile_meco`` passed every check but ``record``, which
-failed only because ``runs/signoff.csv`` had no row for the configuration yet: frozen (base
-layers, clock tree, pins, pin order, outline, ports), equiv against the patched netlist, rtl
-against the patched RTL, gatesim, bench with the hysteresis run, mutants, drc, lvs, slack
-(setup +27.1 ps at SS, hold +6.7 ps at FF) and the leakage goal. The release build's figures
-are in the record release_1_3.
+The release build of eb9972c made the same edit, with the same cone, binding, nets and
+timing as above. Its whole sign-off of ``ptr_tile_meco`` passed (SIGNOFF PASS, 28 checks):
+frozen (base layers, clock tree, pins, pin order, outline, ports; 0 cells added, removed,
+resized or moved, 56 nets rerouted), equiv against the patched netlist, rtl against the
+patched RTL, gatesim, bench with the hysteresis run, mutants, drc, lvs, slack (setup
++27.1 ps at SS, hold +6.7 ps at FF, as the leakage-ECO tile's) and the leakage goal
+(0.0376 mW against 0.0379 mW). The work build's run had passed every check but ``record``,
+which then had no row for the configuration.
 
 Not checked
 -----------

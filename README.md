@@ -14,6 +14,49 @@ The specification is `doc/specification.rst`, the ports and registers are in
 with the list of hand-off views, are `doc/integration.rst`. Runs and their records are in
 `runs/`.
 
+## Release 1.3
+
+Release 1.3 puts spare cells into the base layers of both levels and makes a first functional
+change, lock hysteresis in the tile, as a metal-only ECO on those spares with the base layers
+held (`doc/specification.rst`, sections Spare cells, Metal-only changes, and Error and lock).
+The tile carries 375 spares in 25 clusters and the top 385 in 55, all RVT,
+tied low, held through every repair and on no scan chain. `make meco-tile` synthesizes the
+patched copy (`eco/lock_hysteresis.patch`, applied by `make meco-source`), finds the changed
+cone, maps it onto the spare masters, binds it to the nearest free spares and routes only the
+changed nets: 16 gates on 29 spares, 56 nets rerouted, no cell added or moved, and the tile's timing unchanged (`runs/records/lock_hysteresis_eco.rst`). The hand-off comes from the metal-ECO databases (`make handoff`). The
+frozen design's RTL, model, testbench and cases are unchanged. Figures come from one run from
+a clean clone of commit eb9972c with an empty build folder and the locked limits beside it:
+`make signoff SIGNOFF_RECORD=--record`, which rebuilt both levels, ran the leakage ECO, the
+metal ECO, the hand-off, the project's own checks and the whole sign-off of all six
+configurations, then `make release` (record `runs/records/release_1_3.rst`). Sign-off gave SIGNOFF PASS in the whole run of all six configurations: the closed, leakage-ECO and metal-ECO databases of both levels. Every project check on the hand-off passed: flat timing, the scan shift simulations, the four-state simulations of the frozen and patched benches, the Vt mix and the hand-off timing agreement. Four coupled readings of the crosstalk estimate stand open in `signoff/pending` (below).
+
+Release 1.2 (commit 7156ed6, `runs/records/release_1_2.rst`), 1.1 (commit f94fb16) and 1.0
+(commit 792ee41) stay reproducible from their commits.
+
+### Release 1.3 against release 1.2
+
+Setup is at SS, hold at FF, functional mode, from sign-off's whole runs. Cell counts leave the
+spares out; leakage and the Vt mix count them in. The top's power and leakage rest on the
+memories' typical-only views and are estimates.
+
+| figure | release 1.2 | release 1.3 | target |
+| --- | --- | --- | --- |
+| placed cells, tile / top ECO, spares apart | 20,042 / 21,015 | 19,757 / 18,098 | at most 2% above: met |
+| spares, tile / top | none | 375 / 385 (25 / 55 clusters) | as the plan derives |
+| die area, tile / top | 4,496 / 76,913 um2 | 4,496 / 76,913 um2 | unchanged: met |
+| setup / hold, closed tile | +30.1 / +9.7 ps | +23.8 / +10.5 ps | not negative |
+| setup / hold, closed top | +57.1 / +5.7 ps | +12.7 / +2.3 ps | not negative |
+| setup / hold, ECO tile / top | +30.4 / +6.6 and +56.8 / +13.3 ps | +27.1 / +6.7 and +22.7 / +2.8 ps | not negative: met |
+| setup / hold, metal-ECO tile / top | | +27.1 / +6.7 and +22.7 / +2.8 ps | not negative: met |
+| TT leakage, ECO tile / top | 0.0365 / 1.2927 mW | 0.0376 / 1.2922 mW | 0.0379 / 1.30 mW: met |
+| TT leakage, metal-ECO tile / top | | 0.0376 / 1.2922 mW | 0.0379 / 1.30 mW: met |
+| Vt mix, ECO tile / top (SLVT, RVT) | 13.4%, 72.4% / 0.1%, 97.8% | 14.6%, 67.5% / 0.0%, 97.4% | SLVT at most 35%, RVT at least 30%: met |
+| TT power on the workload, ECO top | 183.68 mW | 183.16 mW | at most 1% above: met |
+| crosstalk repair, cells added, tile / top | 200 / 3,410 | 26 / 337 | reported |
+| flat timing of the hand-off, setup / hold | +30.4 / +6.6 ps | +27.1 / +2.8 ps | not negative: met |
+| coupled setup SS, top / flat (estimate) | +23.7 / +3.5 ps | -30.4 / -18.7 ps | pending |
+| flat coupled hold FF (estimate) | -3.0 ps | -9.2 ps | pending |
+
 ## Release 1.2
 
 Release 1.2 is the hand-off of both levels from their ECO databases (`make handoff`, folders
@@ -95,22 +138,26 @@ changed since.
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels; the testbench (ten runs, bit-exact against the model) with coverage and mutants; both
-levels from RTL to GDS with their whole sign-off; the leakage-recovery ECO of both levels
-with its crosstalk repair and its own sign-off; the hand-off of both levels from the ECO databases, with stand-alone
-constraints per mode and corner and reproducible GDS and SPEF files; flat timing, the scan shift
-simulations, the hand-off timing agreement, the four-state simulation and the Vt mix, each
-from the project's own scripts.
+levels from RTL to GDS with spare cells and their whole sign-off; the leakage-recovery ECO of
+both levels with its crosstalk repair and its own sign-off; the lock hysteresis as a patch to
+a copy of the sources, with its own bench run, and as a metal-only ECO on the tile's spares
+with its own sign-off at both levels; the hand-off of both levels from the metal-ECO
+databases, with stand-alone constraints per mode and corner and reproducible GDS and SPEF
+files; flat timing, the scan shift simulations, the hand-off timing agreement, the
+four-state simulation and the Vt mix, each from the project's own scripts.
 
 Open:
-- The flat hierarchy's coupled hold misses by 3.0 ps at FF on one top input (`in_data[32]`),
-  two rows in `signoff/pending`; the top's own coupled hold is +6.2 ps and the plain flat hold
-  +6.6 ps. Crosstalk rests on the router's estimate, which does not follow the extracted
-  couplings. Glitch noise, coupling between the levels and clock-net coupling are not
-  analysed, and the top keeps the router's noise cures off.
-- The ECO's crosstalk repair adds 3,410 cells at the top, so the ECO top (21,015 cells) is
-  only 2% smaller than release 1.1's, and its TT power is lower by 7 uW only.
-- The routed hold repair pads well past its margin, and two runs of one setting left it
-  different misses (`runs/records/input_hold.rst`).
+- Four coupled readings of the crosstalk estimate stay negative in release 1.3, listed in
+  `signoff/pending`: the top's and the flat hierarchy's setup at SS on the freeze inputs
+  (-30.4 and -18.7 ps) and the flat hold at FF in both modes (-9.2 ps). The plain
+  readings pass. Crosstalk rests on the router's estimate, which does not follow the
+  extracted couplings. Glitch noise, coupling between the levels and clock-net coupling are
+  not analysed, and the top keeps the router's noise cures off.
+- The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
+  40 um of a top register, against 50 gates planned (review case S4).
+- The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
+  frozen check refuses a start that equals the final layout, and the top's layout does not
+  change; its DEF is a copy of the leakage ECO's.
 - The tile is smaller than the original plan's 26,000 cells: 18,214 synthesized at the larger
   of the two allowed gradient-lane counts. No logic was added to reach it.
 - Figures for memory paths, power, leakage and IR drop rest on the memories' typical-only
@@ -124,10 +171,11 @@ Open:
 The test command is `make ci`; `.ci/run` installs what it uses and runs it. `make signoff`
 rebuilds both levels from the sources to GDS and runs the four-state simulation, the scan
 shift simulations, the Vt-mix checks, flat timing and the whole sign-off of each level, then
-the leakage and crosstalk ECO of both, the hand-off with its checks, the ECO sign-off and the
-crosstalk estimate (`make crosstalk`). `make release`
-runs sign-off's release bars on the four configurations. `make handoff` writes the hand-off
-views, and `make finish-tile` and `make finish-top` stop at the closed GDS.
+the leakage and crosstalk ECO of both with its sign-off, the metal-only ECO (`make
+meco-source`, `make meco-tile`, `make meco-top`), the hand-off with its checks, the metal
+ECO's sign-off and the crosstalk estimate (`make crosstalk`). `make release` runs sign-off's
+release bars on the six configurations. `make handoff` writes the hand-off views, and `make
+finish-tile` and `make finish-top` stop at the closed GDS.
 
 Required tools: the installed `signoff` command, which is the project's sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools listed with their versions in
