@@ -19,16 +19,22 @@ with the list of hand-off views, are `doc/integration.rst`. Runs and their recor
 Release 1.3 puts spare cells into the base layers of both levels and makes a first functional
 change, lock hysteresis in the tile, as a metal-only ECO on those spares with the base layers
 held (`doc/specification.rst`, sections Spare cells, Metal-only changes, and Error and lock).
-The tile carries 375 spares in 25 clusters and the top 385 in 55, all RVT,
-tied low, held through every repair and on no scan chain. `make meco-tile` synthesizes the
-patched copy (`eco/lock_hysteresis.patch`, applied by `make meco-source`), finds the changed
-cone, maps it onto the spare masters, binds it to the nearest free spares and routes only the
-changed nets: 16 gates on 29 spares, 56 nets rerouted, no cell added or moved, and the tile's timing unchanged (`runs/records/lock_hysteresis_eco.rst`). The hand-off comes from the metal-ECO databases (`make handoff`). The
-frozen design's RTL, model, testbench and cases are unchanged. Figures come from one run from
-a clean clone of commit eb9972c with an empty build folder and the locked limits beside it:
-`make signoff SIGNOFF_RECORD=--record`, which rebuilt both levels, ran the leakage ECO, the
-metal ECO, the hand-off, the project's own checks and the whole sign-off of all six
-configurations, then `make release` (record `runs/records/release_1_3.rst`). Sign-off gave SIGNOFF PASS in the whole run of all six configurations: the closed, leakage-ECO and metal-ECO databases of both levels. Every project check on the hand-off passed: flat timing, the scan shift simulations, the four-state simulations of the frozen and patched benches, the Vt mix and the hand-off timing agreement. Four coupled readings of the crosstalk estimate stand open in `signoff/pending` (below).
+The tile carries 375 spares in 25 clusters and the top 385 in 55, all RVT, tied low, held
+through every repair and on no scan chain. `make meco-tile` synthesizes the patched copy
+(`eco/lock_hysteresis.patch`, applied by `make meco-source`), finds the changed cone, maps it
+onto the spare masters, binds it to the nearest free spares and routes only the changed nets:
+16 gates on 29 spares, 56 nets rerouted, no cell added or moved, and the tile's timing
+unchanged (`runs/records/lock_hysteresis_eco.rst`). The hand-off comes from the metal-ECO
+databases (`make handoff`). The frozen design's RTL, model, testbench and cases are unchanged.
+Figures come from one run from a clean clone of commit eb9972c with an empty build folder and
+the locked limits beside it: `make signoff SIGNOFF_RECORD=--record`, which rebuilt both levels,
+ran the leakage ECO, the metal ECO, the hand-off, the project's own checks and the whole
+sign-off of all six configurations, then `make release` (record
+`runs/records/release_1_3.rst`). Sign-off gave SIGNOFF PASS in the whole run of all six
+configurations: the closed, leakage-ECO and metal-ECO databases of both levels. Every project
+check on the hand-off passed: flat timing, the scan shift simulations, the four-state
+simulations of the frozen and patched benches, the Vt mix and the hand-off timing agreement.
+Four coupled readings of the crosstalk estimate stand open in `signoff/pending` (below).
 
 Release 1.2 (commit 7156ed6, `runs/records/release_1_2.rst`), 1.1 (commit f94fb16) and 1.0
 (commit 792ee41) stay reproducible from their commits.
