@@ -8,9 +8,20 @@ limits beside the clone, on 8 threads: ``make signoff THREADS=8 SIGNOFF_RECORD=-
 then ``make release THREADS=8``. Later commits change only the documents, the README and
 ``runs/``, including ``runs/signoff.csv`` as this run recorded it.
 
-``make signoff`` took 5,409 s of wall time (peak 8.0 GB) and ended with exit 0. @RELEASETIME@
+``make signoff`` took 5,409 s of wall time (peak 8.0 GB) and ended with exit 0. ``make release THREADS=8`` started
+at 03:32 UTC and had passed sign-off's release bars on three configurations when the session
+reached its landing time at 04:00, with ``ptr_top_eco`` under way and ``ptr_tile_meco`` and
+``ptr_top_meco`` not yet run; the landing ended the run. Its last lines by then::
 
-``.ci/run`` on a clean clone of commit eb9972c, with an empty home folder, passed in 799 s.
+    SIGNOFF PASS ptr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ptr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ptr_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The release bars of ``ptr_top_eco``, ``ptr_tile_meco`` and ``ptr_top_meco`` were not run to
+their end and stay open, so release 1.3 is not yet released. Their whole runs passed above.
+
+``.ci/run`` on a clean clone of commit eb9972c, with an empty home folder, passed in 799 s,
+and on commit 5cb46e2 (documents and records since) in 781 s.
 
 Sign-off
 --------
@@ -160,7 +171,7 @@ file                            SHA-256
 Not checked
 -----------
 
-The release bars ran after the whole runs (above). The DRC deck ran on sampled windows (36 of
+The release bars of three configurations did not run to their end (above). The DRC deck ran on sampled windows (36 of
 49 in the tile, eight of them on the metal change). Memory figures rest on typical-only
 views and are estimates. Crosstalk rests on the router's estimate. No capture patterns exist.
 The spare flops, once bound, would be registers on no chain; the lock change binds none.

@@ -34,7 +34,11 @@ sign-off of all six configurations, then `make release` (record
 configurations: the closed, leakage-ECO and metal-ECO databases of both levels. Every project
 check on the hand-off passed: flat timing, the scan shift simulations, the four-state
 simulations of the frozen and patched benches, the Vt mix and the hand-off timing agreement.
-Four coupled readings of the crosstalk estimate stand open in `signoff/pending` (below).
+Four coupled readings of the crosstalk
+estimate stand open in `signoff/pending` (below). `make release` passed the release bars of
+`ptr_tile`, `ptr_top` and `ptr_tile_eco`; those of `ptr_top_eco`, `ptr_tile_meco` and
+`ptr_top_meco` had not run to their end when the run was stopped, so release 1.3 is signed off
+in its whole runs but not yet released.
 
 Release 1.2 (commit 7156ed6, `runs/records/release_1_2.rst`), 1.1 (commit f94fb16) and 1.0
 (commit 792ee41) stay reproducible from their commits.
