@@ -8,17 +8,27 @@ limits beside the clone, on 8 threads: ``make signoff THREADS=8 SIGNOFF_RECORD=-
 then ``make release THREADS=8``. Later commits change only the documents, the README and
 ``runs/``, including ``runs/signoff.csv`` as this run recorded it.
 
-``make signoff`` took 5,409 s of wall time (peak 8.0 GB) and ended with exit 0. ``make release THREADS=8`` started
-at 03:32 UTC and had passed sign-off's release bars on three configurations when the session
-reached its landing time at 04:00, with ``ptr_top_eco`` under way and ``ptr_tile_meco`` and
-``ptr_top_meco`` not yet run; the landing ended the run. Its last lines by then::
+``make signoff`` took 5,409 s of wall time (peak 8.0 GB) and ended with exit 0.
+
+The first ``make release THREADS=8`` started at 03:32 UTC and had passed sign-off's release
+bars on ``ptr_tile``, ``ptr_top`` and ``ptr_tile_eco`` when the session reached its landing
+time at 04:00, with ``ptr_top_eco`` under way; the landing ended that run. A second, whole
+``make release THREADS=8`` ran in the same clone and build folder from 04:13 UTC on
+2026-12-26 (the target has no prerequisites and rebuilt nothing; the only file that differs
+from the commit is ``runs/signoff.csv`` as ``make signoff`` recorded it, which equals the
+committed one). It took 3,864 s of wall time (peak 7.9 GB), ended with exit 0 and passed the
+release bars of all six configurations; each run's ``record`` check compared its figures with
+``runs/signoff.csv`` and passed. Its last lines::
 
     SIGNOFF PASS ptr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS ptr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS ptr_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ptr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ptr_tile_meco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ptr_top_meco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release bars of ``ptr_top_eco``, ``ptr_tile_meco`` and ``ptr_top_meco`` were not run to
-their end and stay open, so release 1.3 is not yet released. Their whole runs passed above.
+Release 1.3 is released: SIGNOFF PASS in the whole run and under the release bars of all six
+configurations.
 
 ``.ci/run`` on a clean clone of commit eb9972c, with an empty home folder, passed in 799 s,
 and on commit 5cb46e2 (documents and records since) in 781 s.
@@ -104,6 +114,19 @@ coupled setup in its own session in eight work builds, whatever the Vt swap's ma
 hold options, the input guard, the clock-tree lock or the price of area, where release 1.2's
 ended at +9.4 ps; its setup repair stops after sizing and inserts no buffer.
 
+The worst coupled path, read from this run's coupled report and its plain and coupled delay
+files of the top at SS: ``cr_freeze[3]`` enters through ``input521``, which the hold repair
+after the tree changed from BUFx2 to HB1xp67, a delay cell. It stands by the port at x = 381 um
+and drives a net of about 24 um to the first of three hold cells beside the register at
+x = 357 um. That one stage reads 55.7 ps plain and 93.3 ps coupled, 38 of the path's 59 ps of
+coupling. After the tree, 521 of the top's 548 input buffers are delay cells (514 HB1xp67,
+7 HB2xp67; the placed netlist had BUFx2 to BUFx4 only). The freeze register's hold at FF is
+0.0 ps against the crosstalk repair's 20 ps guard, so a stronger driver there costs hold that
+the repair would have to add back after the long net. Input buffers that keep a strong master
+through the hold repairs, with the delay placed at the register's end, are the next step
+that this reading supports; it changes the whole top's hold repair and was not tried in
+this release.
+
 Second build
 ------------
 
@@ -171,7 +194,24 @@ file                            SHA-256
 Not checked
 -----------
 
-The release bars of three configurations did not run to their end (above). The DRC deck ran on sampled windows (36 of
-49 in the tile, eight of them on the metal change). Memory figures rest on typical-only
+The DRC deck ran on sampled windows (36 of 49 in the tile, eight of them on the metal change). Memory figures rest on typical-only
 views and are estimates. Crosstalk rests on the router's estimate. No capture patterns exist.
 The spare flops, once bound, would be registers on no chain; the lock change binds none.
+
+Mutants that survived sign-off's mutant check in these runs, within its bars (the check
+passed in every configuration; the same survivors stand in the patched copy's runs of the
+metal-ECO configurations):
+
+- ``ptr_tile``: 97 (control), ``ptr_butterfly.sv`` line 131, ``product_valid`` held at 1 in the
+  enable of the sum stage's clock gate.
+- ``ptr_top``: 23 (all), ``ptr_round_sat.sv`` line 32, the all-ones term of ``fits`` held at
+  1 in ``u_tile_7``'s cosine rounding, so that it never saturates; 93 (control),
+  ``ptr_butterfly.sv`` line 67, the product stage's clock-gate enable held at 1 in
+  ``u_tile_1``; 102 (control), line 50, ``reset`` inverted in the staging gate's enable in
+  ``u_tile_4``.
+
+The three control mutants open a clock gate on more cycles; the registers behind it are read
+only with their valid flags, so the bench's compared outputs did not change in its runs. No
+proof of their equivalence was run, and the rounding mutant was not analysed. No better test
+was written: the frozen design's testbench and cases are locked, and the patched copy's
+bench was left as the release built it.

@@ -35,10 +35,9 @@ configurations: the closed, leakage-ECO and metal-ECO databases of both levels. 
 check on the hand-off passed: flat timing, the scan shift simulations, the four-state
 simulations of the frozen and patched benches, the Vt mix and the hand-off timing agreement.
 Four coupled readings of the crosstalk
-estimate stand open in `signoff/pending` (below). `make release` passed the release bars of
-`ptr_tile`, `ptr_top` and `ptr_tile_eco`; those of `ptr_top_eco`, `ptr_tile_meco` and
-`ptr_top_meco` had not run to their end when the run was stopped, so release 1.3 is signed off
-in its whole runs but not yet released.
+estimate stand open in `signoff/pending` (below). `make release` then passed sign-off's release
+bars on all six configurations (3,864 s, in the same clone and build folder, after a first run
+had been stopped after three of them), so release 1.3 is signed off.
 
 Release 1.2 (commit 7156ed6, `runs/records/release_1_2.rst`), 1.1 (commit f94fb16) and 1.0
 (commit 792ee41) stay reproducible from their commits.
@@ -162,7 +161,11 @@ Open:
   (-30.4 and -18.7 ps) and the flat hold at FF in both modes (-9.2 ps). The plain
   readings pass. Crosstalk rests on the router's estimate, which does not follow the
   extracted couplings. Glitch noise, coupling between the levels and clock-net coupling are
-  not analysed, and the top keeps the router's noise cures off.
+  not analysed, and the top keeps the router's noise cures off. On `cr_freeze[3]`, 38 of the
+  59 ps of coupling fall on one stage: the hold repair after the tree turned its input buffer
+  into a delay cell (HB1xp67), which drives a 24 um net, as it did 521 of the top's 548 input
+  buffers (`runs/records/release_1_3.rst`). Input buffers that keep a strong master through
+  the hold repairs were not tried.
 - The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
   40 um of a top register, against 50 gates planned (review case S4).
 - The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
@@ -174,6 +177,9 @@ Open:
   abstract views and are estimates. ASAP7 has one set of extraction rules, so the slow and
   fast corners share their parasitics.
 - The DRC deck ran on a sample of windows; the integration notes list what was not checked.
+- Four mutants survive sign-off's mutant check within its bars (three clock-gate enables that
+  open on more cycles, and the saturation of one tile's cosine rounding at the top); no better
+  test was written, since the frozen testbench is locked (`runs/records/release_1_3.rst`).
 - No capture-mode test patterns or fault coverage exist; the scan simulation moves data only.
 
 ## Build and test
