@@ -54,6 +54,7 @@ lock_hysteresis_eco    eb9972c  tile    metal ECO       +27.1      0      +6.7  
 release_1_3            eb9972c  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
 release_1_3            eb9972c  top     flat, hand-off  +27.1      0      +2.8        n/a       n/a    coupled -18.7 / -9.2
 release_1_3            eb9972c  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
+input_buffer_trial     eb9972c  top     ECO trial       +28.5      0      +2.6        n/a       0      coupled -29.1
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

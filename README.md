@@ -164,8 +164,10 @@ Open:
   not analysed, and the top keeps the router's noise cures off. On `cr_freeze[3]`, 38 of the
   59 ps of coupling fall on one stage: the hold repair after the tree turned its input buffer
   into a delay cell (HB1xp67), which drives a 24 um net, as it did 521 of the top's 548 input
-  buffers (`runs/records/release_1_3.rst`). Input buffers that keep a strong master through
-  the hold repairs were not tried.
+  buffers (`runs/records/release_1_3.rst`). A trial on the release build that gave those
+  buffers a BUFx2 back before the crosstalk repair cleared every freeze input (worst +8.0 ps)
+  but left the top's coupled setup at -29.1 ps on internal paths, so the flow stays as
+  released (`runs/records/input_buffer_trial.rst`).
 - The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
   40 um of a top register, against 50 gates planned (review case S4).
 - The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
