@@ -750,11 +750,13 @@ DRC
 ~~~
 
 The kit has no sign-off deck. Sign-off runs the flow's deck of 258 rules on a sample of the
-die's windows of 10 um, and judges only the rules that stock blocks keep. On the ECO databases
-the deck ran on 36 of the tile's 49 windows and 156 of the top's 780 (release_1_2). The other
-13 and 624 windows, about a quarter of the tile and four fifths of the top, were not checked.
-No marker was found outside the classes below, which stock blocks also break and which
-sign-off does not judge.
+die's windows of 10 um, and judges only the rules that stock blocks keep. Each run covers 36
+of the tile's 49 windows and 156 of the top's 780. On the metal-ECO databases of release 1.3
+the check also ran with other seeds (drc_windows): with the release run, four draws covered
+all 49 windows of the tile, and 25 draws 666 of the top's 780, so 114 windows of the top,
+15% of its die, were not checked. No marker was found outside the classes below, which stock
+blocks also break and which sign-off does not judge. The counts below are those of the
+release 1.2 runs (release_1_2).
 
 ==================  =====================================================  ========  ========
 Rule                Check                                                  Tile      Top

@@ -55,6 +55,8 @@ release_1_3            eb9972c  top     metal hand-off  +22.7      0      +2.8  
 release_1_3            eb9972c  top     flat, hand-off  +27.1      0      +2.8        n/a       n/a    coupled -18.7 / -9.2
 release_1_3            eb9972c  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
 input_buffer_trial     eb9972c  top     ECO trial       +28.5      0      +2.6        n/a       0      coupled -29.1
+drc_windows            eb9972c  tile    DRC, 4 draws    n/a        n/a    n/a         n/a       0      49 of 49 windows
+drc_windows            eb9972c  top     DRC, 25 draws   n/a        n/a    n/a         n/a       0      666 of 780 windows
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

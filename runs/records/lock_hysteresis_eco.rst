@@ -211,6 +211,11 @@ on GDS layer 21): 1,286 of the 1,787 points lie in eight windows (2, 8, 15, 19, 
 the same windows. The router's own check found no violation on the whole layout after the
 edit.
 
+After the release, the check alone ran again on the release build's metal-ECO tile with
+seeds 2, 3 and 4 (``runs/records/drc_windows.rst``). Together with the release run they
+covered all 49 windows, each run with 0 markers in the judged rules, so every point of the
+change lies in a window that the deck checked.
+
 Sign-off
 --------
 

@@ -194,7 +194,9 @@ file                            SHA-256
 Not checked
 -----------
 
-The DRC deck ran on sampled windows (36 of 49 in the tile, eight of them on the metal change). Memory figures rest on typical-only
+The DRC deck ran on sampled windows in each run (36 of 49 in the tile, eight of them on the
+metal change, and 156 of 780 in the top); later runs with other seeds covered all of the
+tile's windows and 666 of the top's (``runs/records/drc_windows.rst``). Memory figures rest on typical-only
 views and are estimates. Crosstalk rests on the router's estimate. No capture patterns exist.
 The spare flops, once bound, would be registers on no chain; the lock change binds none.
 

@@ -178,7 +178,9 @@ Open:
 - Figures for memory paths, power, leakage and IR drop rest on the memories' typical-only
   abstract views and are estimates. ASAP7 has one set of extraction rules, so the slow and
   fast corners share their parasitics.
-- The DRC deck ran on a sample of windows; the integration notes list what was not checked.
+- The DRC deck runs on a sample of windows. With more seeds after the release, it has covered
+  all 49 windows of the metal-ECO tile and 666 of the top's 780; 114 top windows (15%) were
+  not checked (`runs/records/drc_windows.rst`).
 - Four mutants survive sign-off's mutant check within its bars (three clock-gate enables that
   open on more cycles, and the saturation of one tile's cosine rounding at the top); no better
   test was written, since the frozen testbench is locked (`runs/records/release_1_3.rst`).
