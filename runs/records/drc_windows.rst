@@ -17,6 +17,8 @@ run passed its drc check (3 of 3 items: the GDS against the database, wires and 
 the deck), with 0 markers in the rules that sign-off judges.
 ``flow/scripts/drc_windows.py`` counted which windows the runs covered, from the window clips
 that each left (the release run's own first, then the seeds in order). It judges no rule.
+It stops with an error on a folder without clips and on a clip in which it finds no window or
+no die, as it did on an empty folder and on an empty GDS file named as a clip.
 
 Tile
 ----
