@@ -1,11 +1,13 @@
-# crosstalk estimate
+# crosstalk estimate and bound
 # One level, or the flat hierarchy, in one mode and corner, timed from the same parasitics
-# in four readings. The couplings are kept as they were extracted, so that the aim's
+# in six readings. The couplings are kept as they were extracted, so that the aim's
 # coupling term can weigh each neighbour by its timing window.
 #   plain           no aim
 #   neutral         aim with coupling 1, the rest of it held neutral
 #   coupled         as neutral, with coupling 2
 #   coupled_fitted  coupling 2 with the fitted terms of the aim on, reported apart
+#   bound_neutral   no aim, the parasitics read again for each side with every coupling at 1
+#   bound           the same with couplings at 2 on the late side and 0 on the early side
 foreach lib $::env(XT_LIBS) {
   read_liberty $lib
 }
@@ -82,6 +84,28 @@ worst_paths coupled
 set_signoff_parts -reset
 reading coupled_fitted
 set_signoff_aim -off
+
+# extracted bound
+# Each coupling counts twice on the late side and not at all on the early side, as if every
+# neighbour switched against the victim for setup and with it for hold, whenever it switches.
+# The neutral pass shows that reading the sides apart gives the plain figures.
+proc read_bound {late early} {
+  foreach {side factor} [list -max $late -min $early] {
+    read_spef $side -coupling_reduction_factor $factor $::env(XT_SPEF)
+    if {[info exists ::env(XT_TILE_SPEF)]} {
+      foreach tile [get_cells -filter "ref_name == ptr_tile" *] {
+        read_spef $side -coupling_reduction_factor $factor -path [get_full_name $tile] $::env(XT_TILE_SPEF)
+      }
+    }
+  }
+}
+read_bound 1 1
+reading bound_neutral
+
+read_bound 2 0
+reading bound
+write_delays bound
+worst_paths bound
 close $summary
 
 # net classes
@@ -247,6 +271,32 @@ if {![info exists ::env(XT_NETLISTS)]} {
     return top_logic
   }
 
+  # the layer that carries most of a net's wire, and the wire's length in um
+  proc wire_layer {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return "- 0.0"
+    }
+    set lengths [dict create]
+    $::shapes begin $wire
+    while {[$::shapes next $::shape]} {
+      if {[$::shape isVia]} continue
+      set length [expr {max([$::shape getDX], [$::shape getDY])}]
+      dict incr lengths [[$::shape getTechLayer] getName] $length
+    }
+    set layer -
+    set longest 0
+    set total 0
+    dict for {name length} $lengths {
+      incr total $length
+      if {$length > $longest} {
+        set layer $name
+        set longest $length
+      }
+    }
+    return [format "%s %.1f" $layer [expr {double($total) / [$::block getDbUnitsPerMicron]}]]
+  }
+
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   set classes [open $out.classes w]
@@ -263,7 +313,7 @@ if {![info exists ::env(XT_NETLISTS)]} {
         set driver [$bterm getName]
       }
     }
-    puts $classes "[$net getName] [net_class $net] $driver"
+    puts $classes "[$net getName] [net_class $net] $driver [wire_layer $net]"
   }
   close $classes
 }
