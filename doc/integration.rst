@@ -735,12 +735,23 @@ earlier than the top's hand-off constraints, at which the top's coupled hold is 
 freeze inputs, which missed by up to 4.1 ps in release_1_1, now pass. The chip's own noise
 analysis should check this input with its real input timing.
 
-Not analysed:
+A second reading, the bound, takes the same parasitics with every coupling capacitance
+grounded at twice its value for setup and at none of it for hold, with no timing window
+(crosstalk_bound). It covers clock nets, which the router's term leaves unchanged. On the
+hand-off of release 1.3 the bound reads setup at SS of -16.0 ps in the tile, -114.8 ps in the
+top and -118.2 ps flat, and hold at FF of +0.4 ps in the tile and -53.5 ps in the top and
+flat, in both modes. Its worst paths are set by the top's clock tree, whose nets couple a
+quarter of their capacitance and whose launch and capture clocks then lie 125 to 136 ps
+apart on the worst paths.
+
+Not analysed, by either reading:
 
 * Glitch noise on quiet nets, for which the router has no report.
 * Coupling between the levels. Each level's parasitics come from its own extraction, so the
   top's M7 wires over the tiles and the tiles' M6 wires under them couple in neither.
-* Clock nets, to which the router's term gives no delta.
+* A neighbour that switches the same way and faster than the victim, which can take the
+  effective coupling below 0 on the hold side. The bound stops at 0.
+* Clock nets in the router's estimate, to which its term gives no delta. The bound moves them.
 
 The router's term does not follow the extracted couplings, and on two long wires it slowed a
 wire by as much as its own plain delay (crosstalk), so its figures are likely pessimistic.

@@ -36,8 +36,11 @@ $(CROSSTALK)/flat_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(FLAT_T
 		XT_TILE_SPEF=$(HANDOFF)/ptr_tile/ptr_tile_$(call crosstalk_corner,flat_$*).spef \
 		XT_SDC=constraints/ptr_top_$(call crosstalk_mode,flat_$*).sdc XT_SIGNOFF_MODE=$(call crosstalk_mode,flat_$*))
 
+# $(call crosstalk_net_files,level,corner): the delay files, classes and parasitics of one session
+crosstalk_net_files = $(subst $(space),$(comma),$(strip $(foreach part,plain.sdf coupled.sdf bound.sdf classes,\
+	$(CROSSTALK)/$(1)_func_$(2).$(part)) $(HANDOFF)/$(1)/$(1)_$(2).spef))
 crosstalk_nets = $(foreach level,ptr_tile ptr_top,$(foreach corner,slow fast,\
-	--nets $(level)_$(corner)=$(CROSSTALK)/$(level)_func_$(corner).plain.sdf,$(CROSSTALK)/$(level)_func_$(corner).coupled.sdf,$(CROSSTALK)/$(level)_func_$(corner).classes))
+	--nets $(level)_$(corner)=$(call crosstalk_net_files,$(level),$(corner))))
 
 $(CROSSTALK)/report.txt: $(foreach run,$(CROSSTALK_RUNS),$(CROSSTALK)/$(run).summary) flow/scripts/crosstalk_table.py signoff/pending
 	python3 flow/scripts/crosstalk_table.py --out $@.new --pending signoff/pending \

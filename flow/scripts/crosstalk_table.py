@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Tables of the crosstalk estimate: slack in each reading, and the nets whose delay the
-coupling term changes most, with their class.
+"""Tables of the crosstalk estimate and of the extracted bound: slack in each reading, and
+the nets whose delay each of them changes most, with their class, coupling share, layer and
+driver.
 
 A negative coupled reading fails unless signoff/pending lists it under the key
-crosstalk-LEVEL-MODE-CORNER-CHECK (check setup or hold), and a row of such a key under which
-nothing fails is an error too.
+crosstalk-LEVEL-MODE-CORNER-CHECK (check setup or hold), a negative bound unless it is listed
+under crosstalk-bound-LEVEL-MODE-CORNER-CHECK, and a row of such a key under which nothing
+fails is an error too. The neutral readings must equal the plain one.
 
 A net's delta is the change of its driver's arc into the net plus the change of its wire
 delay, the largest over the driver's arcs and loads, late from the maximum delays and early
@@ -15,7 +17,7 @@ import re
 import sys
 from pathlib import Path
 
-READINGS = ("plain", "neutral", "coupled", "coupled_fitted")
+READINGS = ("plain", "neutral", "coupled", "coupled_fitted", "bound_neutral", "bound")
 VALUE = r"\(\s*([-0-9.]*)\s*:\s*[-0-9.]*\s*:\s*([-0-9.]*)\s*\)|\(\s*\)"
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
 IOPATH = re.compile(r"^\s*\(IOPATH\s+(\((?:posedge|negedge)\s+\S+\)|\S+)\s+(\S+)\s+(.*)$")
@@ -113,19 +115,72 @@ def net_deltas(plain_path, coupled_path):
 
 
 def read_classes(path):
+    """Nets by driver pin, as (net, class, layer, wire length in um)."""
     if not path.is_file():
         fail(f"{path} is missing")
     classes = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 3:
-            fail(f"{path}:{number}: expected net, class and driver: {line}")
-        net, kind, driver = unescape(fields[0]), fields[1], unescape(fields[2])
+        if len(fields) != 5:
+            fail(f"{path}:{number}: expected net, class, driver, layer and length: {line}")
+        net, kind, driver, layer = unescape(fields[0]), fields[1], unescape(fields[2]), fields[3]
+        try:
+            length = float(fields[4])
+        except ValueError:
+            fail(f"{path}:{number}: length is not a number: {line}")
         if driver != "-":
-            classes[driver] = (net, kind)
+            classes[driver] = (net, kind, layer, length)
     if not classes:
         fail(f"{path} lists no nets")
     return classes
+
+
+def read_coupling_shares(path):
+    """Share of each net's capacitance that couples to other nets, from a SPEF file."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    names = {}
+    shares = {}
+    section = None
+    net = None
+    ground = coupling = 0.0
+    with path.open() as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            keyword = fields[0]
+            if keyword.startswith("*") and not keyword[1:].isdigit():
+                if keyword == "*D_NET":
+                    net = unescape(names.get(fields[1], fields[1]))
+                    ground = coupling = 0.0
+                    section = None
+                elif keyword == "*END":
+                    if net is None:
+                        fail(f"{path}:{number}: *END outside a net")
+                    total = ground + coupling
+                    shares[net] = coupling / total if total > 0 else 0.0
+                    net = None
+                    section = None
+                else:
+                    section = keyword
+                continue
+            if section == "*NAME_MAP":
+                names[fields[0]] = fields[1]
+            elif section == "*CAP" and net is not None:
+                try:
+                    value = float(fields[-1])
+                except ValueError:
+                    fail(f"{path}:{number}: capacitance not understood: {line.strip()}")
+                if len(fields) == 4:
+                    coupling += value
+                elif len(fields) == 3:
+                    ground += value
+                else:
+                    fail(f"{path}:{number}: capacitance not understood: {line.strip()}")
+    if not shares:
+        fail(f"{path} holds no nets")
+    return shares
 
 
 def read_summary(path):
@@ -161,7 +216,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", action="append", default=[], metavar="LEVEL=FILE")
-    parser.add_argument("--nets", action="append", default=[], metavar="LEVEL=PLAIN,COUPLED,CLASSES")
+    parser.add_argument("--nets", action="append", default=[], metavar="LEVEL=PLAIN,COUPLED,BOUND,CLASSES,SPEF")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--out", required=True)
@@ -179,42 +234,49 @@ def main():
         for reading in READINGS:
             mode, corner, setup, setup_fails, hold, hold_fails = rows[reading]
             lines.append(f"{level:6} {mode:6} {corner:6} {reading:15} {setup:9.1f} {setup_fails:5d} {hold:8.1f} {hold_fails:5d}")
-        mode, corner, setup, _, hold, _ = rows["coupled"]
         plain = rows["plain"]
-        neutral = rows["neutral"]
-        if abs(neutral[2] - plain[2]) > 0.05 or abs(neutral[4] - plain[4]) > 0.05:
-            negative.append((None, f"{level} {mode} {corner}: the neutral aim differs from the plain reading"))
-        for check, value in (("setup", setup), ("hold", hold)):
-            if value < 0:
-                negative.append((f"crosstalk-{level}-{mode}-{corner}-{check}",
-                                 f"{level} {mode} {corner}: coupled {check} {value:.1f} ps"))
+        for name in ("neutral", "bound_neutral"):
+            neutral = rows[name]
+            if abs(neutral[2] - plain[2]) > 0.05 or abs(neutral[4] - plain[4]) > 0.05:
+                negative.append((None, f"{level} {plain[0]} {plain[1]}: the {name} reading differs from the plain one"))
+        for reading, prefix in (("coupled", "crosstalk"), ("bound", "crosstalk-bound")):
+            mode, corner, setup, _, hold, _ = rows[reading]
+            for check, value in (("setup", setup), ("hold", hold)):
+                if value < 0:
+                    negative.append((f"{prefix}-{level}-{mode}-{corner}-{check}",
+                                     f"{level} {mode} {corner}: {reading} {check} {value:.1f} ps"))
 
     for item in args.nets:
         level, _, paths = item.partition("=")
         parts = paths.split(",")
-        if len(parts) != 3:
-            fail(f"--nets {item}: expected three files")
-        deltas = net_deltas(Path(parts[0]), Path(parts[1]))
-        classes = read_classes(Path(parts[2]))
-        rows = []
-        for driver, (late, early) in deltas.items():
-            net, kind = classes.get(driver, (None, None))
-            if net is None:
-                if "/" in driver:
-                    fail(f"{level}: driver {driver} has no net in {parts[2]}")
-                net, kind = driver, "input_port"
-            rows.append((net, kind, late, early))
-        for side, index, reverse in (("late", 2, True), ("early", 3, False)):
-            lines.append("")
-            lines.append(f"{level} {Path(parts[0]).name.split('.')[0]}: {args.count} largest {side} deltas (ps)")
-            for net, kind, late, early in sorted(rows, key=lambda row: row[index], reverse=reverse)[:args.count]:
-                lines.append(f"  {net:50} {kind:18} {late:+8.1f} {early:+8.1f}")
-            totals = {}
-            for net, kind, late, early in rows:
-                value = late if side == "late" else early
-                if (side == "late" and value >= 1.0) or (side == "early" and value <= -1.0):
-                    totals[kind] = totals.get(kind, 0) + 1
-            lines.append(f"  nets over 1 ps by class: " + ", ".join(f"{kind} {count}" for kind, count in sorted(totals.items())))
+        if len(parts) != 5:
+            fail(f"--nets {item}: expected the plain, coupled and bound delays, the classes and the SPEF file")
+        classes = read_classes(Path(parts[3]))
+        shares = read_coupling_shares(Path(parts[4]))
+        session = Path(parts[0]).name.split(".")[0]
+        for reading, path in (("coupled", parts[1]), ("bound", parts[2])):
+            deltas = net_deltas(Path(parts[0]), Path(path))
+            rows = []
+            for driver, (late, early) in deltas.items():
+                net, kind, layer, length = classes.get(driver, (None, None, None, None))
+                if net is None:
+                    if "/" in driver:
+                        fail(f"{level}: driver {driver} has no net in {parts[3]}")
+                    net, kind, layer, length = driver, "input_port", "-", 0.0
+                if net not in shares:
+                    fail(f"{level}: net {net} has no parasitics in {parts[4]}")
+                rows.append((net, kind, late, early, shares[net], layer, length, driver))
+            for side, index, reverse in (("late", 2, True), ("early", 3, False)):
+                lines.append("")
+                lines.append(f"{level} {session} {reading}: {args.count} largest {side} deltas (ps; coupling share of the net's capacitance, main layer, wire um, driver)")
+                for net, kind, late, early, share, layer, length, driver in sorted(rows, key=lambda row: row[index], reverse=reverse)[:args.count]:
+                    lines.append(f"  {net:50} {kind:18} {late:+8.1f} {early:+8.1f} {share:5.0%} {layer:4} {length:7.1f} {driver}")
+                totals = {}
+                for row in rows:
+                    value = row[index]
+                    if (side == "late" and value >= 1.0) or (side == "early" and value <= -1.0):
+                        totals[row[1]] = totals.get(row[1], 0) + 1
+                lines.append(f"  nets over 1 ps by class: " + ", ".join(f"{kind} {count}" for kind, count in sorted(totals.items())))
 
     pending = read_pending(Path(args.pending))
     failed = False
@@ -230,7 +292,7 @@ def main():
         lines.append(f"STALE {key} is pending, but its reading is not negative")
         failed = True
     if not negative:
-        lines.append("every coupled reading is non-negative")
+        lines.append("every coupled reading and bound is non-negative")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failed else 0)
