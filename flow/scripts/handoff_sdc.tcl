@@ -20,3 +20,24 @@ read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
+
+# derates of the library cells in name order
+# write_sdc lists them in the order of a hash table, which differs from one session to the
+# next, so two builds of one commit would give views that differ only in line order.
+set file [open $::env(HANDOFF_SDC)]
+set lines [split [read -nonewline $file] \n]
+close $file
+set ordered {}
+set derates {}
+foreach line [concat $lines {{}}] {
+  if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+    lappend derates $line
+    continue
+  }
+  lappend ordered {*}[lsort $derates]
+  set derates {}
+  lappend ordered $line
+}
+set file [open $::env(HANDOFF_SDC) w]
+puts $file [join [lrange $ordered 0 end-1] \n]
+close $file
