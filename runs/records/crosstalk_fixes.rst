@@ -1,0 +1,88 @@
+Crosstalk fixes at the top: three attempts against the bound
+===========================================================
+
+The extracted bound read on the release 1.3 hand-off (crosstalk_bound) misses setup at SS by
+114.8 ps at the top and 118.2 ps flat, and hold at FF by 53.5 ps, and its worst paths are set
+by the clock tree. Three fixes were tried on the top, each from the working checkout's build
+with the release 1.3 flow and eight threads, read by ``make crosstalk`` after the top's whole
+chain (clock tree, routing, leakage and crosstalk ECO, metal ECO, hand-off) had run again.
+None closed a reading, so the flow stays as released and the pending rows stand.
+
+Attempt 1: a spaced rule on every clock net, input buffers kept
+---------------------------------------------------------------
+
+The tree builder gives a rule of double width and spacing to its upper levels only (166 of
+467 nets) and none to the 301 leaf nets. After the tree was built, every clock net took a rule
+of double width and triple spacing on M4 to M7 (``create_ndr``, ``assign_ndr -all_clocks``),
+and the port buffers of the inputs were marked dont_touch, so that no hold repair could turn
+them into delay cells. All 467 nets carried the rule in the routed database, but their
+coupling share stayed at 27.6% (27.3% before). About half of a clock net's coupling in the
+release 1.3 top is to nets whose main layer is another one, which spacing does not reach.
+
+Attempt 2: input buffers kept alone
+-----------------------------------
+
+The same change without the clock rule. In attempt 1 the flow kept 556 input port buffers,
+and in its metal-ECO database the input port nets drove 542 buffers, 20 delay cells and 7
+inverters, where release 1.3's had 521 delay cells. Hold repair still adds delay on the
+input paths, and on ``cr_freeze[1]`` in attempt 2 the last of its cells, an ``HB1xp67``,
+drives the wire to the register (3.8 fF, 90 ps slew), so the freeze input still missed the
+estimate's setup, by 41.7 ps.
+
+Attempt 3: repair against the bound
+-----------------------------------
+
+The release 1.3 top was read in a session of the router with the bound's parasitics for
+each corner (``read_spef -corner C -max -coupling_reduction_factor 2`` and ``-min ... 0``),
+its fillers removed, and repaired with ``repair_timing -setup -skip_vt_swap`` and then
+``repair_timing -hold``, with no routing. It counts what closure against the bound would cost,
+and new wires have no parasitics in it::
+
+    bound repair before slow: setup -114.8 ps, hold -62.8 ps, 158 setup and 1701 hold failures
+    bound repair after setup slow: setup -9.6 ps, hold -62.8 ps, 1 setup and 1677 hold failures, 29572 cells
+    bound repair after hold slow: setup -9.6 ps, hold -44.2 ps, 5 setup and 11 hold failures, 33952 cells
+
+Setup came to -9.6 ps with 448 cells resized and 533 added. Hold took 4,380 delay cells and
+still missed by 44.2 ps on 11 ends. Together that is about 27% of the top's 18,098 placed
+cells, where the release may add 2% (362 cells), before any routing.
+
+Readings
+--------
+
+Worst slack in ps at the top and flat, functional mode. Shift mode reads the same hold.
+
+=====================  ============  ============  ============  ============
+Reading                Release 1.3   Attempt 1     Attempt 2     Attempt 3
+=====================  ============  ============  ============  ============
+top plain setup SS     +22.7         +29.3         +19.7
+top plain hold FF      +2.9          +2.6          +4.1
+top estimate setup SS  -30.4         -13.3         -41.7
+top estimate hold FF   +0.2          -2.7          +1.1
+top bound setup SS     -114.8        -105.9        -141.0        -9.6, unrouted
+top bound hold SS      -62.8         -74.9         -54.7         -44.2, unrouted
+top bound hold FF      -53.5         -65.7         -44.7
+flat estimate setup    -18.7         -35.9         -32.7
+flat estimate hold FF  -9.2          -9.7          -5.4
+flat bound setup SS    -118.2        -117.2        -148.4
+flat bound hold FF     -53.5         -65.7         -45.3
+crosstalk repair       337 cells     207 cells     124 cells
+=====================  ============  ============  ============  ============
+
+The worst paths moved between builds: the estimate's top setup lay on ``out_data[292]`` in
+attempt 1 and on ``cr_freeze[1]`` in attempt 2, and the bound's on a tile output into
+``g_band[0].out_band_data[62]`` in attempt 1. A change of the tree or of the port buffers
+moves single readings by 10 to 35 ps either way, which is as much as either fix gained.
+
+Conclusion
+----------
+
+The bound's misses come from the clock tree. Every clock net couples about a quarter of its
+capacitance, half of it across layers, so the bound moves a register's clock by 35 to 49 ps
+each way, and a rule of wider spacing does not change that. Closing them by repair would cost
+more than ten times the area that the release allows. What could close them is a clock
+distribution whose wires have no switching neighbours, such as shielded trunks with supply
+wires on both sides and above, which needs a new clock plan and its review. The eleven bound
+rows and the four estimate rows stay in ``signoff/pending`` with the figures of release 1.3.
+
+Not run: sign-off, flat timing and the hand-off checks on the attempts' builds; routing of
+attempt 3's repair; the tile, whose bound misses setup by 16.0 ps on one end.

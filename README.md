@@ -168,6 +168,16 @@ Open:
   buffers a BUFx2 back before the crosstalk repair cleared every freeze input (worst +8.0 ps)
   but left the top's coupled setup at -29.1 ps on internal paths, so the flow stays as
   released (`runs/records/input_buffer_trial.rst`).
+- A bound from the extracted couplings (every coupling at 2 for setup and 0 for hold, no
+  timing window) now stands beside the estimate in `make crosstalk`. On the release 1.3
+  hand-off it reads setup at SS of -16.0 ps in the tile, -114.8 ps in the top and -118.2 ps
+  flat, and hold at FF of -53.5 ps in the top and flat; these eleven readings are pending.
+  The top's clock nets couple a quarter of their capacitance and set its worst paths
+  (`runs/records/crosstalk_bound.rst`). A spaced rule on every clock net, input buffers kept
+  through hold repair, and a repair against the bound (about 27% more cells, unrouted) did not
+  close it (`runs/records/crosstalk_fixes.rst`). Clock wiring without switching neighbours,
+  such as shielded trunks, is the remaining cure and needs a new clock plan and its review;
+  release 1.4 has not been made.
 - The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
   40 um of a top register, against 50 gates planned (review case S4).
 - The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
