@@ -94,8 +94,10 @@ Code  Input       Meaning                                Output      Meaning
 
 Every input code is defined, since MARKER has taken the code that was reserved. ``in_valid`` is
 ignored in CONFIG and REQUEST words. A response word (HISTORY or STATUS) has ``out_valid``
-at 0 and every ``out_data`` bit outside its fields at 0. ``out_data`` is unspecified in a
-SAMPLE word for every slot whose ``out_valid`` bit is 0.
+at 0 and every ``out_data`` bit outside its fields at 0. In a SAMPLE word, a slot whose
+``out_valid`` bit is 0 holds its value from the previous edge, which is the slot's last rotated
+sample or its part of the last response word. A reset can change it only at its first edge (see
+Reset).
 
 Input words
 -----------
@@ -394,7 +396,9 @@ a pin register would reach the tile's logic one edge after its reset ended.
 Let e_r be the first edge with ``rst_n`` high after a reset. Input words and ``cr_freeze``
 sampled at edges up to e_r+2 are ignored, and the first word accepted is the one at edge
 e_r+3. From the fourth edge after ``rst_n`` is first sampled low until data arrives,
-``out_valid`` and ``out_type`` are 0 and ``cr_lock`` is 0. A word sampled at edge e gets its
+``out_valid`` and ``out_type`` are 0 and ``cr_lock`` is 0. At that fourth edge a slot of
+``out_data`` can still take the rotated sample or response word that was due there, and from
+the next edge on it holds. A word sampled at edge e gets its
 response only if ``rst_n`` is high at every edge from e-3 to e+8, and a reset empties the
 pending queue. No log write is made to a history memory at an edge where its history unit
 is in reset, and a write held for a read is dropped. The row then keeps its earlier content.

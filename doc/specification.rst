@@ -129,7 +129,8 @@ f = u - 16i,
 
    S(u) = rnd_sat(16·V[i] + D[i]·f, 7, 10),
 
-which is never negative and saturates at 511. An angle code A (θ taken modulo 4096) splits
+which is never negative and saturates at 511 for u from 996 to 1024, that is, for cos θ within
+28 codes of θ = 0. An angle code A (θ taken modulo 4096) splits
 into the quadrant q = A[11:10] and r = A[9:0]:
 
 ===  ============  ============
@@ -144,7 +145,9 @@ q    sin           cos
 Stage 1 folds the quadrant and reads V, D and f for both angles. Stage 2 gives a = cos θ, s =
 sin θ, cos φ and sin φ. Stage 3 forms b_r = rnd_sat(s·cos φ, 9, 10) and b_i = rnd_sat(s·sin φ,
 9, 10). Stage 4 forms c·b_r = rnd_sat(a·b_r, 9, 10) and c·b_i = rnd_sat(a·b_i, 9, 10) for the φ
-gradient, and places a copy of (a, b_r, b_i) beside each lane's multipliers, negated as (-a,
+gradient. Since cos θ sin θ is at most 1/2, c·b_r and c·b_i lie within ±255 and their
+saturation never acts. Stage 4 also places a copy of (a, b_r, b_i) beside each lane's
+multipliers, negated as (-a,
 -b_r, -b_i) when the negation bit (``neg``) is set. The negation bit travels down stages 1 to 4
 with the angles that it was read with, and from there with the sample as its tag. The delay
 line from stage 4 to stage 9 carries cos φ, sin φ, c·b_r, c·b_i and the tag, all without the

@@ -44,3 +44,24 @@ reason = "the threshold-voltage swap changes no cell or wire, and the crosstalk 
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0379
+
+# output slots at every edge
+[[extra_bench]]
+top = "ptr_top_slot_tb"
+files = [
+  "rtl/common/ptr_sram_1r1w_128x64.sv",
+  "rtl/common/ptr_sram_sp_256x128.sv",
+  "rtl/models/fakeram_256x128.v",
+  "rtl/models/fakeregfile_128x64.v",
+  "rtl/top/ptr_cfg_decoder.sv",
+  "rtl/top/ptr_deskew_fifo.sv",
+  "rtl/top/ptr_feeder.sv",
+  "rtl/top/ptr_freeze_lock.sv",
+  "rtl/top/ptr_history.sv",
+  "rtl/top/ptr_output_merge.sv",
+  "rtl/top/ptr_read_control.sv",
+  "rtl/top/ptr_reset_pipe.sv",
+  "rtl/top/ptr_top.sv",
+  "tb/ptr_top_slot_tb.sv",
+]
+plusargs = ["+test=idle", "+test=cosine"]

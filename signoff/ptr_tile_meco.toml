@@ -44,3 +44,24 @@ reason = "the hysteresis is wired from spare cells by metal alone, so the cells,
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0379
+
+# output slots at every edge, on the copy's cases
+[[extra_bench]]
+top = "ptr_top_slot_tb"
+files = [
+  "build/meco/source/rtl/common/ptr_sram_1r1w_128x64.sv",
+  "build/meco/source/rtl/common/ptr_sram_sp_256x128.sv",
+  "build/meco/source/rtl/models/fakeram_256x128.v",
+  "build/meco/source/rtl/models/fakeregfile_128x64.v",
+  "build/meco/source/rtl/top/ptr_cfg_decoder.sv",
+  "build/meco/source/rtl/top/ptr_deskew_fifo.sv",
+  "build/meco/source/rtl/top/ptr_feeder.sv",
+  "build/meco/source/rtl/top/ptr_freeze_lock.sv",
+  "build/meco/source/rtl/top/ptr_history.sv",
+  "build/meco/source/rtl/top/ptr_output_merge.sv",
+  "build/meco/source/rtl/top/ptr_read_control.sv",
+  "build/meco/source/rtl/top/ptr_reset_pipe.sv",
+  "build/meco/source/rtl/top/ptr_top.sv",
+  "build/meco/source/tb/ptr_top_slot_tb.sv",
+]
+plusargs = ["+test=idle +cases=build/meco/source/tests/cases", "+test=cosine +cases=build/meco/source/tests/cases"]

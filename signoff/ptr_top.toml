@@ -33,3 +33,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after the first placement, and the tiles' chains pass through"
+
+# output slots at every edge
+[[extra_bench]]
+top = "ptr_top_slot_tb"
+files = ["tb/ptr_top_slot_tb.sv"]
+plusargs = ["+test=idle", "+test=cosine"]

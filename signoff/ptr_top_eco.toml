@@ -48,3 +48,9 @@ reason = "the threshold-voltage swap changes no cell or wire, and the crosstalk 
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.30
+
+# output slots at every edge
+[[extra_bench]]
+top = "ptr_top_slot_tb"
+files = ["tb/ptr_top_slot_tb.sv"]
+plusargs = ["+test=idle", "+test=cosine"]

@@ -1020,6 +1020,163 @@ def disabled_write_below(stimulus, lanes, sources):
     return f"waiting write above a disabled entry at edge {stimulus.edge - 150}"
 
 
+# cases of the slot testbench
+
+def idle_words(stimulus, outputs):
+    # SAMPLE words with no valid slot, at edges where the outputs are out of reset
+    rows = stimulus.rows
+    return [edge for edge, out in enumerate(outputs) if out[0] == SAMPLE and out[1] == 0 and edge >= 4 and rows[edge - 4][0]]
+
+
+def case_idle(lanes):
+    stimulus = Stimulus(112)
+    rng = stimulus.rng
+    sources = [Source(rng, "qpsk", lambda edge, m=random_channel(rng): m) for _ in range(SLOTS)]
+    probe = Probe(stimulus, lanes)
+
+    # a low threshold keeps the buffers short, so that the output stands idle soon after the input
+    def restart():
+        stimulus.tiles(STEP, step_value(4, 4))
+        stimulus.config(TOP, THRESHOLD, 8)
+        stimulus.marker()
+
+    stimulus.reset(8)
+    restart()
+    stimulus.samples(sources, 100)
+
+    # responses into an idle output
+    stimulus.idle(30)
+    stimulus.request(status=1)
+    stimulus.idle(30)
+    stimulus.request(rng.randrange(4), 1)
+    stimulus.idle(30)
+    stimulus.samples(sources, 40)
+
+    # subcarrier 3 disabled beside running ones, and a response among them
+    disabled = 3
+    stimulus.config(TOP, TOP_CONTROL, 0x100 | ALL & ~(1 << disabled))
+    stimulus.idle(2)
+    stimulus.marker()
+    stimulus.samples(sources, 60)
+    stimulus.request(status=1)
+    stimulus.samples(sources, 60)
+    stimulus.config(TOP, TOP_CONTROL, 0x1FF)
+    stimulus.idle(2)
+    stimulus.marker()
+
+    # gaps that every subcarrier sees
+    stimulus.samples(sources, 300, common_gaps(rng, stimulus.edge + 300, 0.5, [0] * SLOTS))
+
+    # angles written while the outputs stand idle, then resets of 2 to 6 edges
+    for length in (2, 3, 4, 6):
+        stimulus.samples(sources, 40)
+        stimulus.idle(30)
+        codes = [(rng.randrange(-1024, 1025), rng.getrandbits(12)) for _ in range(SLOTS)]
+        for k, (theta, phi) in enumerate(codes):
+            stimulus.config(k, THETA, theta & 0xFFF)
+            stimulus.config(k, PHI, phi)
+        stimulus.idle(30)
+        tiles = probe.state().tiles
+        expect(all((tile.theta_acc, tile.phi_acc) == (theta << 8, phi << 8) for tile, (theta, phi) in zip(tiles, codes)),
+               f"angles not written before the reset of {length} edges")
+        stimulus.reset(length)
+        restart()
+        stimulus.samples(sources, 60)
+
+    # resets with no sample between them
+    stimulus.samples(sources, 30)
+    stimulus.idle(20)
+    stimulus.reset(2)
+    stimulus.idle(10)
+    stimulus.reset(2)
+    stimulus.idle(10)
+    stimulus.reset(3)
+    restart()
+    stimulus.samples(sources, 60)
+
+    # freeze while idle
+    stimulus.freeze = 0x5A
+    stimulus.idle(20)
+    stimulus.samples(sources, 40)
+    stimulus.freeze = 0
+    stimulus.samples(sources, 40)
+    stimulus.request(status=1)
+    stimulus.idle(RESPONSE_LATENCY + 2)
+
+    outputs = simulate(stimulus, lanes)
+    idle = idle_words(stimulus, outputs)
+    found = responses(outputs)
+    after = [edge for edge, _, _ in found if all(edge + n in idle for n in range(1, 11))]
+    beside = sum(1 for out in outputs if out[0] == SAMPLE and out[1] == ALL & ~(1 << disabled))
+    expect(len(idle) >= 300, f"only {len(idle)} idle output words")
+    expect(len(after) >= 2, "no response followed by an idle output")
+    expect(beside >= 100, f"subcarrier {disabled} idle beside the others for only {beside} edges")
+    expect(not any(data >> 10 & 1 for _, out_type, data in found if out_type == STATUS_WORD), "a word was refused")
+    return stimulus, outputs, f"{len(idle)} idle output words, {len(found)} responses, slot {disabled} idle beside the others for {beside} edges"
+
+
+def coefficient_use(stimulus, lanes):
+    # the angle codes and coefficients with which each tile rotated its samples
+    top = Top(lanes)
+    used = [{} for _ in range(SLOTS)]
+    for tile, seen in zip(top.tiles, used):
+        def recorded(key, lookup=tile.coefficients, seen=seen):
+            values = lookup(key)
+            seen[key] = values
+            return values
+        tile.coefficients = recorded
+    for rst_n, in_type, valid, freeze, data in stimulus.rows:
+        top.step(rst_n, in_type, valid, data, freeze)
+    return used
+
+
+def case_cosine(lanes):
+    stimulus = Stimulus(113)
+    rng = stimulus.rng
+    start(stimulus)
+    stimulus.config(TOP, THRESHOLD, 8)
+    stimulus.tiles(STEP, step_value(31, 6))
+    sources = [Source(rng, "qpsk", lambda edge, m=random_channel(rng): m, (60, 60)) for _ in range(SLOTS)]
+    stimulus.marker()
+    stimulus.samples(sources, 20)
+
+    # cos theta saturates at 511 for codes within 28 of 0. c*b_r and c*b_i reach their largest magnitude
+    # near +-45 degrees with phi on an axis. Every tile takes every point, each in its own order.
+    points = [(theta, phi) for theta in (0, 28, -28, 512, -512) for phi in (0, 1024, 2048, 3072)]
+    for number in range(len(points)):
+        order = [points[(number + 3 * k) % len(points)] for k in range(SLOTS)]
+
+        # freeze holds the written angles for the samples that follow, and a rotation shift of 31 then
+        # holds theta while phi follows its gradient
+        stimulus.freeze = ALL
+        for k, (theta, _) in enumerate(order):
+            stimulus.config(k, THETA, theta & 0xFFF)
+        stimulus.samples(sources, 16)
+        for k, (_, phi) in enumerate(order):
+            stimulus.config(k, PHI, phi)
+        stimulus.samples(sources, 16)
+        stimulus.freeze = 0
+        stimulus.samples(sources, 24)
+    stimulus.request(status=1)
+    stimulus.idle(RESPONSE_LATENCY + 2)
+
+    outputs = simulate(stimulus, lanes)
+    used = coefficient_use(stimulus, lanes)
+    largest = 0
+    for k, seen in enumerate(used):
+        theta_codes = {key >> 12 for key in seen}
+        missing = [point for point in points if (point[0] & 0xFFF) << 12 | point[1] not in seen]
+        expect(not missing, f"tile {k} never rotated a sample at {missing}")
+        expect({0, 28, -28 & 0xFFF} <= theta_codes, f"tile {k} missed the saturated cosine")
+        for index in (5, 6):
+            values = {coefficients[index] for coefficients in seen.values()}
+            expect({255, -255} <= values, f"tile {k} missed the extremes of coefficient {index}")
+            largest = max(largest, max(map(abs, values)))
+        moved = {key & 0xFFF for key in seen} - {phi for _, phi in points}
+        expect(len(moved) >= len(points), f"phi of tile {k} hardly moved")
+    return stimulus, outputs, f"c*b_r and c*b_i at most {largest} in magnitude, every point in every tile"
+
+
 def lane_word(lane):
     return pack_lane(complex(*lane[0:2]), complex(*lane[2:4]))
 
@@ -1190,17 +1347,24 @@ CASE_BUILDERS = {
 }
 
 
+SLOT_CASE_BUILDERS = {
+    "idle": case_idle,
+    "cosine": case_cosine,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to build, default all")
     parser.add_argument("--grad-lanes", type=int, help="gradient lanes, default the tile's RTL default")
     parser.add_argument("--output", type=Path, default=CASES, help="folder for the case files")
     arguments = parser.parse_args()
-    names = arguments.names or list(CASE_BUILDERS)
+    builders = CASE_BUILDERS | SLOT_CASE_BUILDERS
+    names = arguments.names or list(builders)
     lanes = arguments.grad_lanes or grad_lanes()
     total = 0
     for name in names:
-        stimulus, outputs, note = CASE_BUILDERS[name](lanes)
+        stimulus, outputs, note = builders[name](lanes)
         write_case(arguments.output, name, stimulus, outputs)
         total += len(stimulus.rows)
         print(f"{name}: {len(stimulus.rows)} edges, {note}")
