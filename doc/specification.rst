@@ -639,6 +639,54 @@ must stay non-negative at both corners after it. It reports TT leakage and the m
 before and after, and has its own sign-off configuration with the same limits and a frozen
 table. The hand-off is the ECO database.
 
+Crosstalk
+---------
+
+Sign-off has no coupling term, so crosstalk is judged by two readings of each level's
+hand-off parasitics and of the flat hierarchy, in func and shift mode, setup at SS and hold
+at FF. Both must be non-negative.
+
+=========  ====================================================================================
+Reading    Timing
+=========  ====================================================================================
+estimate   The router's coupling term at 2, which weighs each neighbour by its timing window.
+bound      Every coupling capacitance grounded at twice its value on the late side and at none
+           of it on the early side, with no timing window.
+=========  ====================================================================================
+
+The classes of miss, their fixes and what became of them are listed below. A reading that
+stays negative after three well-founded attempts is kept in ``signoff/pending`` with its best
+figure and cause. No margin, guard, derate or uncertainty is lowered to close a reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Class
+     - Fix
+     - Status
+   * - Clock nets
+     - The tree's wires are taken away from switching neighbours. A rule of wider spacing on
+       every clock net was tried.
+     - Open. Every clock net couples about a quarter of its capacitance, half of it across
+       layers, so the bound moves a register's clock by 35 to 49 ps each way. The rule left
+       that share at 28%. The top's bound misses setup and hold by 115 and 63 ps on it.
+   * - Input wires from the ports
+     - The port buffers keep a strong master through every hold repair, and hold delay goes
+       behind them, at the capturing register's end of the wire.
+     - Tried. The buffers stay, but the hold repair's last delay cell still drives the wire
+       to the freeze registers.
+   * - Long coupled nets at the top (configuration decoder, history clock gates, band
+       registers)
+     - Buffering, spacing or a higher layer for the nets of the worst paths, or buffers from
+       the crosstalk repair's setup side.
+     - Open. A repair against the bound met setup to -9.6 ps with 533 cells, but only before
+       routing.
+   * - Tile outputs into the history memory (``hist_data`` into ``band_history``)
+     - The top's hold repair keeps the bound's hold margin on these ends.
+     - Open. Closing the bound's hold by delay cells took 4,380 cells, 24% of the top's, and
+       still missed by 44 ps.
+
 Spare cells
 -----------
 

@@ -57,9 +57,12 @@ release_1_3            eb9972c  both    release bars    n/a        n/a    n/a   
 input_buffer_trial     eb9972c  top     ECO trial       +28.5      0      +2.6        n/a       0      coupled -29.1
 drc_windows            eb9972c  tile    DRC, 4 draws    n/a        n/a    n/a         n/a       0      49 of 49 windows
 drc_windows            eb9972c  top     DRC, 25 draws   n/a        n/a    n/a         n/a       0      666 of 780 windows
-crosstalk_bound        eb9972c  tile    bound, hand-off -16.0      n/a    +0.4        n/a       n/a    plain +27.0 / +6.7
-crosstalk_bound        eb9972c  top     bound, hand-off -114.8     n/a    -53.5       n/a       n/a    plain +22.7 / +2.9
-crosstalk_bound        eb9972c  flat    bound, hand-off -118.2     n/a    -53.5       n/a       n/a    plain +27.0 / +2.9
+crosstalk_bound        eb9972c  tile    bound reading   -16.0      n/a    +0.4        n/a       n/a    plain +27.0 / +6.7
+crosstalk_bound        eb9972c  top     bound reading   -114.8     n/a    -53.5       n/a       n/a    plain +22.7 / +2.9
+crosstalk_bound        eb9972c  flat    bound reading   -118.2     n/a    -53.5       n/a       n/a    plain +27.0 / +2.9
+crosstalk_fixes        87c9148  top     attempt 1       -105.9     n/a    -65.7       n/a       n/a    estimate -13.3
+crosstalk_fixes        87c9148  top     attempt 2       -141.0     n/a    -44.7       n/a       n/a    estimate -41.7
+crosstalk_fixes        eb9972c  top     attempt 3       -9.6       n/a    -44.2 (SS)  n/a       n/a    +4,913 cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the
