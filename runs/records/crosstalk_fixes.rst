@@ -1,5 +1,5 @@
 Crosstalk fixes at the top: three attempts against the bound
-===========================================================
+============================================================
 
 The extracted bound read on the release 1.3 hand-off (crosstalk_bound) misses setup at SS by
 114.8 ps at the top and 118.2 ps flat, and hold at FF by 53.5 ps, and its worst paths are set

@@ -192,8 +192,11 @@ Open:
   all 49 windows of the metal-ECO tile and 666 of the top's 780; 114 top windows (15%) were
   not checked (`runs/records/drc_windows.rst`).
 - Four mutants survive sign-off's mutant check within its bars (three clock-gate enables that
-  open on more cycles, and the saturation of one tile's cosine rounding at the top); no better
-  test was written, since the frozen testbench is locked (`runs/records/release_1_3.rst`).
+  open on more cycles, and the saturation of one tile's cosine rounding at the top). A second
+  bench (`tb/ptr_top_slot_tb.sv`, runs idle and cosine) now checks that idle output slots hold
+  and drives every tile's cosine to saturation, but none of the four is killed: the enables
+  change only a tile output loaded by its reset flush, which no port of the top shows, and the
+  c·b rounding cannot saturate (`tests/README.rst`, Mutants that no test reaches).
 - No capture-mode test patterns or fault coverage exist; the scan simulation moves data only.
 
 ## Build and test
