@@ -668,9 +668,10 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
    * - Clock nets
      - The tree's wires are taken away from switching neighbours. A rule of wider spacing on
        every clock net was tried.
-     - Open. Every clock net couples about a quarter of its capacitance, half of it across
-       layers, so the bound moves a register's clock by 35 to 49 ps each way. The rule left
-       that share at 28%. The top's bound misses setup and hold by 115 and 63 ps on it.
+     - Open. Every clock net couples about a quarter of its capacitance, so the bound moves
+       a register's clock by 35 to 49 ps each way. The rule left that share at 28%, and
+       routing the tree on M6 and M7 alone at 25.5%. The top's bound misses setup and hold
+       by 115 and 63 ps on it.
    * - Input wires from the ports
      - The port buffers keep a strong master through every hold repair, and hold delay goes
        behind them, at the capturing register's end of the wire.
@@ -682,10 +683,14 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
        the crosstalk repair's setup side.
      - Open. A repair against the bound met setup to -9.6 ps with 533 cells, but only before
        routing.
-   * - Tile outputs into the history memory (``hist_data`` into ``band_history``)
-     - The top's hold repair keeps the bound's hold margin on these ends.
-     - Open. Closing the bound's hold by delay cells took 4,380 cells, 24% of the top's, and
-       still missed by 44 ps.
+   * - Tile outputs into the top's band registers (``hist_data`` into ``band_history``,
+       ``out_data`` into ``out_band_data``)
+     - The top's crosstalk repair takes a larger hold uncertainty at the clock pins of the
+       registers and clock gates that take the tiles' outputs, since flat timing reads these
+       ends worse than the top does through the tile's model.
+     - Open. A guard of 30 ps closed the estimate's flat hold at 5.7% more cells, over the
+       2% allowed, and 15 ps left it at -6.2 ps. Closing the bound's hold by delay cells took
+       4,380 cells, 24% of the top's, and still missed by 44 ps.
 
 Spare cells
 -----------

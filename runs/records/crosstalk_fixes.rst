@@ -1,12 +1,14 @@
-Crosstalk fixes at the top: three attempts against the bound
-============================================================
+Crosstalk fixes at the top
+==========================
 
 The extracted bound read on the release 1.3 hand-off (crosstalk_bound) misses setup at SS by
 114.8 ps at the top and 118.2 ps flat, and hold at FF by 53.5 ps, and its worst paths are set
-by the clock tree. Three fixes were tried on the top, each from the working checkout's build
+by the clock tree. Four fixes were tried against it on the top and one against the flat
+estimate's hold, each from the working checkout's build
 with the release 1.3 flow and eight threads, read by ``make crosstalk`` after the top's whole
 chain (clock tree, routing, leakage and crosstalk ECO, metal ECO, hand-off) had run again.
-None closed a reading, so the flow stays as released and the pending rows stand.
+None closed a reading within the area that the release allows, so the flow stays as
+released and the pending rows stand.
 
 Attempt 1: a spaced rule on every clock net, input buffers kept
 ---------------------------------------------------------------
@@ -45,6 +47,40 @@ and new wires have no parasitics in it::
 Setup came to -9.6 ps with 448 cells resized and 533 added. Hold took 4,380 delay cells and
 still missed by 44.2 ps on 11 ends. Together that is about 27% of the top's 18,098 placed
 cells, where the release may add 2% (362 cells), before any routing.
+
+Attempt 4: clock on M6 and M7 with triple spacing
+-------------------------------------------------
+
+The top's clock nets were limited to M6 and M7 (``MIN_CLK_ROUTING_LAYER``) with triple
+spacing there, to take them out of the dense lower layers. Their coupling share fell only to
+25.5%. The leaf nets, which reach the registers' pins on M1 to M3, couple 29.8% of their
+capacitance, and the trunks 27.7%, 16% of it to other clock nets. The bound read setup at SS
+of -131.1 ps and hold at FF of -53.6 ps, and the plain setup fell to +6.0 ps.
+
+Guarding the tiles' outputs into the band registers
+---------------------------------------------------
+
+Flat timing reads hold from the tiles' outputs into the top's band registers worse than the
+top does through the tile's timing model, which left release 1.3's flat coupled hold at FF at
+-9.2 ps on ``hist_data`` into ``band_history``. The top's crosstalk repair was run with a
+larger hold uncertainty on the clock pins of the registers and clock gates that take the tiles'
+outputs (792 pins), so that it pads them by the difference:
+
+=================================  ============  ============  ============  ============
+Guard above the 8 ps               none (1.3)    15 ps         22 ps         30 ps
+=================================  ============  ============  ============  ============
+flat estimate hold FF              -9.2 (44)     -6.2 (8)      -0.4 (4)      +0.4
+top estimate hold FF               +0.2          -0.4 (2)      -0.3 (3)      +0.4
+top estimate setup SS              -30.4         -30.5         -34.4         -2.5
+flat estimate setup SS             -18.7         -22.1         -18.5         -0.9
+cells added by the repair          337           548           959           1,372
+top cells, spares apart            18,098        18,309        18,720        19,133
+=================================  ============  ============  ============  ============
+
+Only the 30 ps guard closed the flat hold, at 5.7% more cells where the release allows 2%.
+At 15 ps, within the budget, the flat hold still missed by 6.2 ps. The guard was not adopted.
+Why flat timing reads these ends up to 21 ps worse than the top's repair session was not
+found. The setup readings moved by up to 28 ps between these builds, with no change to setup.
 
 Readings
 --------
@@ -86,3 +122,7 @@ rows and the four estimate rows stay in ``signoff/pending`` with the figures of 
 
 Not run: sign-off, flat timing and the hand-off checks on the attempts' builds; routing of
 attempt 3's repair; the tile, whose bound misses setup by 16.0 ps on one end.
+
+Runs (working checkout, commit 87c9148 and later, each with the change named): attempts 1,
+2 and 4 and the three guards read by ``make crosstalk THREADS=8``; attempt 3 in a separate
+session on the release build of commit eb9972c.
