@@ -64,12 +64,41 @@ proc write_delays {name} {
   }
 }
 
+# worst slack of the paths from or to each bus of ports
+proc port_groups {name} {
+  set groups {}
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction ni {input output} || [get_full_name $port] eq "clk"} continue
+    regsub {\[[0-9]+\]$} [get_full_name $port] {} group
+    if {[lsearch -exact $groups [list $group $direction]] < 0} {
+      lappend groups [list $group $direction]
+    }
+  }
+  foreach item [lsort $groups] {
+    lassign $item group direction
+    set ports [get_ports -quiet "$group $group\[*\]"]
+    set line [list $::env(XT_MODE) $::env(XT_CORNER) $name $group $direction]
+    foreach delay {max min} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $ports -path_delay $delay]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $delay]
+      }
+      lappend line [expr {[llength $paths] > 0 ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+    }
+    puts $::ports [join $line]
+  }
+}
+set ports [open $out.ports w]
+
 proc worst_paths {name} {
   report_checks -path_delay max -fields {slew cap net} -digits 1 > $::out.$name.setup.rpt
   report_checks -path_delay min -fields {slew cap net} -digits 1 > $::out.$name.hold.rpt
 }
 
 reading plain
+port_groups plain
 write_delays plain
 
 set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0 -pins 0 -cover 1
@@ -78,6 +107,7 @@ reading neutral
 
 set_signoff_aim -share 1 -early 1 -coupling 2 -stacks 0 -ports 0 -pins 0 -cover 1
 reading coupled
+port_groups coupled
 write_delays coupled
 worst_paths coupled
 
@@ -104,9 +134,11 @@ reading bound_neutral
 
 read_bound 2 0
 reading bound
+port_groups bound
 write_delays bound
 worst_paths bound
 close $summary
+close $ports
 
 # net classes
 # Each net of a level gets the first class that fits, for the table of coupled deltas.
