@@ -42,8 +42,11 @@ crosstalk_net_files = $(subst $(space),$(comma),$(strip $(foreach part,plain.sdf
 crosstalk_nets = $(foreach level,ptr_tile ptr_top,$(foreach corner,slow fast,\
 	--nets $(level)_$(corner)=$(call crosstalk_net_files,$(level),$(corner))))
 
+crosstalk_ports = $(foreach level,ptr_tile ptr_top flat,\
+	--ports $(level)=$(CROSSTALK)/$(level)_func_slow.ports,$(CROSSTALK)/$(level)_func_fast.ports)
+
 $(CROSSTALK)/report.txt: $(foreach run,$(CROSSTALK_RUNS),$(CROSSTALK)/$(run).summary) flow/scripts/crosstalk_table.py signoff/pending
-	python3 flow/scripts/crosstalk_table.py --out $@.new --pending signoff/pending \
+	python3 flow/scripts/crosstalk_table.py --out $@.new --pending signoff/pending $(crosstalk_ports) \
 		$(foreach run,$(CROSSTALK_RUNS),--summary $(call crosstalk_level,$(run))=$(CROSSTALK)/$(run).summary) \
 		$(crosstalk_nets) || { rm -f $@.new; exit 1; }
 	mv $@.new $@

@@ -199,6 +199,27 @@ def read_summary(path):
     return rows
 
 
+def read_ports(path):
+    """Worst setup and hold by bus of ports and reading, from a session's .ports file."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 7 or fields[2] not in ("plain", "coupled", "bound") or fields[4] not in ("input", "output"):
+            fail(f"{path}:{number}: line not understood: {line}")
+        for value in fields[5:]:
+            if value != "-":
+                try:
+                    float(value)
+                except ValueError:
+                    fail(f"{path}:{number}: slack is not a number: {line}")
+        rows[(fields[3], fields[4], fields[2])] = (fields[5], fields[6])
+    if not rows:
+        fail(f"{path} lists no ports")
+    return rows
+
+
 def read_pending(path):
     """Rows of the crosstalk keys in signoff/pending, with their reasons."""
     if not path.is_file():
@@ -217,6 +238,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--nets", action="append", default=[], metavar="LEVEL=PLAIN,COUPLED,BOUND,CLASSES,SPEF")
+    parser.add_argument("--ports", action="append", default=[], metavar="LEVEL=SLOW,FAST")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--out", required=True)
@@ -277,6 +299,24 @@ def main():
                     if (side == "late" and value >= 1.0) or (side == "early" and value <= -1.0):
                         totals[row[1]] = totals.get(row[1], 0) + 1
                 lines.append(f"  nets over 1 ps by class: " + ", ".join(f"{kind} {count}" for kind, count in sorted(totals.items())))
+
+    for item in args.ports:
+        level, _, paths = item.partition("=")
+        parts = paths.split(",")
+        if len(parts) != 2:
+            fail(f"--ports {item}: expected the slow and the fast session")
+        slow = read_ports(Path(parts[0]))
+        fast = read_ports(Path(parts[1]))
+        lines.append("")
+        lines.append(f"{level} ports, func: worst setup at SS / hold at FF (ps) by reading")
+        lines.append(f"  {'ports':12} {'dir':6} {'plain':>15} {'estimate':>15} {'bound':>15}")
+        for group, direction in sorted({(group, direction) for group, direction, _ in slow}):
+            cells = []
+            for reading in ("plain", "coupled", "bound"):
+                if (group, direction, reading) not in slow or (group, direction, reading) not in fast:
+                    fail(f"{level}: {group} lacks the {reading} reading")
+                cells.append(f"{slow[(group, direction, reading)][0]:>7}/{fast[(group, direction, reading)][1]:>7}")
+            lines.append(f"  {group:12} {direction:6} " + " ".join(cells))
 
     pending = read_pending(Path(args.pending))
     failed = False

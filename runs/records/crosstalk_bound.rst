@@ -72,7 +72,10 @@ flat        shift   +2,557.3 / +2.9          +2,433.8 / -9.2 (44)     +2,427.2 /
 ==========  ======  =======================  =======================  =======================
 
 Hold at SS under the bound is -62.8 ps at the top and flat (462 and 618 ends), where the
-plain reading is +20.8 and +17.5 ps.
+plain reading is +20.8 and +17.5 ps. The tile's one miss is the lock hysteresis path that the
+metal-only ECO built through ten spare gates (``u_config.lock_threshold[4]`` into
+``u_lock_detector.lock``): its x1 drivers carry up to 10.7 fF, and the same end read +364.7
+ps under the bound in the leakage-ECO tile (review case X5).
 
 The bound's worst paths all show the clock tree. On the top's worst setup path
 (``u_feeder.word_data[41]`` into ``u_cfg_decoder.log_row[6]``) the launch clock arrives at
