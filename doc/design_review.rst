@@ -13,6 +13,9 @@ hand-off, one case for each class of net whose coupled delay was read. The fourt
 worked through the release 1.2 top's hold plan against the sign-off reports of a work build,
 after that build was made. The fifth set was worked through the spare-cell plan and the
 metal-only ECO method of release 1.3 before the base layers were rebuilt for the release.
+The sixth set was worked through the hold and crosstalk plan (the specification's section
+Crosstalk and the fixes tried against the extracted bound) with the release 1.3 hand-off,
+before release 1.4 was built.
 
 First review
 ------------
@@ -535,3 +538,105 @@ Distances are x plus y.
      - None needed.
      - None
 
+
+Hold and crosstalk
+------------------
+
+These cases were worked through the hold and crosstalk plan with the plain reading, the
+router's estimate and the extracted bound of the release 1.3 hand-off, in sessions of the
+router on its databases, parasitics and constraints. The window of an input is its setup slack
+plus its hold slack, which no placement of hold delay changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The freeze inputs' window at SS is 119.5 to 137.7 ps plain and 9.9 ps at the least
+       under the estimate, and with strong input buffers (the input-buffer trial) 51.9 ps or
+       more. Under the bound no bit has a window (-16.5 to -126.2 ps at SS), because the
+       reference pin's clock and the freeze registers' clock spread by 122.5 and up to
+       151.2 ps. At FF 58.2 of the 74.0 ps that ``cr_freeze[7]`` loses to the bound is clock.
+     - serious
+     - Strong input buffers cure the estimate only, as the specification's table says. The
+       bound needs the freeze registers' clock branch wired without switching neighbours.
+       Not made in release 1.4.
+     - ``make crosstalk``, port table of ``cr_freeze``; the input-buffer trial record
+   * - X2
+     - Under the bound every west input bit misses hold at FF (worst -42.8 ps on
+       ``in_type[0]``, median -17.5 ps), where the estimate reads +19.0 ps. Padding them
+       would take at least 546 delay cells against the 362 that the release allows.
+     - serious
+     - Not by padding. The clock fix of X1 and the convention of X8 come first. Open.
+     - ``make crosstalk``, port table of ``in_data``, ``in_valid`` and ``in_type``
+   * - X3
+     - The memories are clocked after the registers that feed them, not a buffer delay
+       before as the specification's clock plan states: ``g_buffer[0]`` ``wclk`` at 225.6 ps
+       against 198.7 ps at its write data register, and the south history memory at
+       235.6 ps against 204.6 ps, at FF. The hold buffers meet it in sign-off, but under the
+       bound 167 of 916 memory inputs miss hold at FF (worst -33.6 ps).
+     - serious
+     - A stronger clock driver for each memory, fed from a point earlier than its launching
+       registers, gated history registers included, and a clock report that checks it. Not
+       made in release 1.4.
+     - ``make crosstalk``, bound hold at FF of the top; sign-off hold of ``ptr_top_meco``
+   * - X4
+     - No reading times ``scan_en`` itself, since both modes hold it by case analysis. With
+       it free on the shift constraints its hold at FF is +31.4 ps plain, +4.9 ps under the
+       estimate and -50.9 ps under the bound. The five top chain heads ``scan_in[32..36]``
+       also miss the bound's hold (-33.1 ps).
+     - moderate
+     - A reading with ``scan_en`` free in ``make crosstalk``. Open.
+     - None yet; the review's own sessions
+   * - X5
+     - The tile's one bound miss, -16.0 ps of setup at SS on ``u_lock_detector.lock``, is the
+       lock hysteresis path that the metal-only ECO built through ten spare gates. It read
+       +364.7 ps under the bound before the change and +142.0 ps plain after it, and the ECO
+       stage checks only the plain reading.
+     - serious
+     - The pending row names the cause. The metal-ECO stage should hold the estimate and the
+       bound to the same 5 ps rule as the plain reading, and the spares' reach should be
+       priced with coupling. Open.
+     - ``make crosstalk``, the tile's bound setup at SS
+   * - X6
+     - No fix tried consumed, resized or untied a spare, but legalization moves them despite
+       dont_touch: the step after the tree moved 46 top spares by up to 2.70 um.
+       ``band_history[75]`` lies 45.5 um from its nearest cluster, beyond the 45 um reach for
+       five of seven masters, where the specification states 44.0 um.
+     - minor
+     - Check the reach on the legalized clusters and after the ECO, and mark the spares
+       FIRM. Open.
+     - Sign-off frozen of the metal-ECO configurations; the placement step's reach check
+   * - X7
+     - Flat timing reads the tiles' outputs into the band registers worse than the top does:
+       ``u_tile_7`` ``hist_data[0]`` into ``band_history[224]`` at -9.2 ps flat against
+       +4.1 ps at the top under the estimate. The estimate speeds the tile's output buffer
+       from 21.9 to 7.0 ps in flat timing, which the tile's model does not show, and the
+       bound also takes 16.0 ps off the tile's own clock tree. A guard sized at the top
+       cannot track it.
+     - moderate
+     - Repair these ends on the flat netlist, or give the tile's model coupled early output
+       arcs. Open.
+     - ``make crosstalk``, flat coupled hold at FF
+   * - X8
+     - Under the bound the reference pin of the port budgets takes the bound's clock too
+       (202.1 to 176.3 ps at FF), and shares clock wires with the capture registers without
+       common-path credit, 64.2 ps at FF for the west inputs against 21.9 ps plain. The plan
+       states no convention for it.
+     - moderate
+     - State the convention. Timing the reference at its plain arrival, since the outside
+       launch does not ride the block's wires, would gain 25.8 ps on each input at FF. Not
+       decided, and the bound keeps the reference on its own clock.
+     - ``make crosstalk``, port tables
+   * - X9
+     - The first repair against the bound read neither the tiles' nor the memories' models,
+       so their ends went untimed. With the models it took 6,642 cells, 37% of the top's,
+       and still missed hold by 54.5 ps at FF.
+     - minor
+     - The record and the specification give the corrected figures. The conclusion stands.
+     - Record of the crosstalk fixes, attempt 3

@@ -371,9 +371,12 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 The tiles' clock pins are balanced against the registers by the insertion delay in the
 tile's timing views, so the tiles' registers are clocked level with the top's. Each memory
-hangs on a buffer of its own fed two levels above its nearest leaf, so it is clocked about one
-buffer delay before the registers that feed it, which gives its inputs most of their 50 ps of
-hold. The eight freeze registers hang, one group for each leaf, on a buffer of their own fed
+hangs on a buffer of its own fed two levels above its nearest leaf, so that it is clocked
+about one buffer delay before the registers that feed it and its inputs get most of their
+50 ps of hold. In the layouts of release 1.3 it is not: at FF the first deskew memory's write
+clock arrives 26.9 ps after its write data register, and the south history memory's clock
+31.0 ps after its gated registers, because the memory's buffer drives 50 fF, and hold
+buffers make up the difference. The eight freeze registers hang, one group for each leaf, on a buffer of their own fed
 one level above their leaf. Their inputs have the least hold and the least setup of any
 port, and the earlier clock gives them the hold. Every port register stays within 47 ps (5%
 of the period) of the mean clock arrival at every corner.
@@ -675,13 +678,14 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
    * - Input wires from the ports
      - The port buffers keep a strong master through every hold repair, and hold delay goes
        behind them, at the capturing register's end of the wire.
-     - Tried. The buffers stay, but the hold repair's last delay cell still drives the wire
-       to the freeze registers.
+     - Tried. Strong buffers widen the freeze inputs' window under the estimate to 51.9 ps
+       or more, but the hold repair's last delay cell can still drive the wire to the freeze
+       registers, and under the bound no freeze input has a window.
    * - Long coupled nets at the top (configuration decoder, history clock gates, band
        registers)
      - Buffering, spacing or a higher layer for the nets of the worst paths, or buffers from
        the crosstalk repair's setup side.
-     - Open. A repair against the bound met setup to -9.6 ps with 533 cells, but only before
+     - Open. A repair against the bound met setup to -9.6 ps with 698 cells, but only before
        routing.
    * - Tile outputs into the top's band registers (``hist_data`` into ``band_history``,
        ``out_data`` into ``out_band_data``)
@@ -689,8 +693,8 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
        registers and clock gates that take the tiles' outputs, since flat timing reads these
        ends worse than the top does through the tile's model.
      - Open. A guard of 30 ps closed the estimate's flat hold at 5.7% more cells, over the
-       2% allowed, and 15 ps left it at -6.2 ps. Closing the bound's hold by delay cells took
-       4,380 cells, 24% of the top's, and still missed by 44 ps.
+       2% allowed, and 15 ps left it at -6.2 ps. A repair against the bound added 6,642
+       cells, 37% of the top's, before routing, and hold still missed by 54.5 ps at FF.
 
 Spare cells
 -----------

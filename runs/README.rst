@@ -62,7 +62,7 @@ crosstalk_bound        eb9972c  top     bound reading   -114.8     n/a    -53.5 
 crosstalk_bound        eb9972c  flat    bound reading   -118.2     n/a    -53.5       n/a       n/a    plain +27.0 / +2.9
 crosstalk_fixes        87c9148  top     attempt 1       -105.9     n/a    -65.7       n/a       n/a    estimate -13.3
 crosstalk_fixes        87c9148  top     attempt 2       -141.0     n/a    -44.7       n/a       n/a    estimate -41.7
-crosstalk_fixes        eb9972c  top     attempt 3       -9.6       n/a    -44.2 (SS)  n/a       n/a    +4,913 cells
+crosstalk_fixes        eb9972c  top     attempt 3       -9.6       n/a    -54.5       n/a       n/a    +6,642 cells
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

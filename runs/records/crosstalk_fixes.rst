@@ -45,8 +45,12 @@ and new wires have no parasitics in it::
     bound repair after hold slow: setup -9.6 ps, hold -44.2 ps, 5 setup and 11 hold failures, 33952 cells
 
 Setup came to -9.6 ps with 448 cells resized and 533 added. Hold took 4,380 delay cells and
-still missed by 44.2 ps on 11 ends. Together that is about 27% of the top's 18,098 placed
-cells, where the release may add 2% (362 cells), before any routing.
+still missed by 44.2 ps at SS on 11 ends. That session read neither the tiles' nor the
+memories' timing models, so their ends went untimed (review case X9). With the models read,
+the same repair added 698 cells for setup (-9.6 ps) and 5,944 for hold before it reached its
+buffer limit, and hold still missed by 43.5 ps at SS and 54.5 ps at FF. That is 6,642 cells,
+37% of the top's 18,098 placed cells, where the release may add 2% (362 cells), before any
+routing.
 
 Attempt 4: clock on M6 and M7 with triple spacing
 -------------------------------------------------
@@ -115,7 +119,7 @@ Conclusion
 The bound's misses come from the clock tree. Every clock net couples about a quarter of its
 capacitance, half of it across layers, so the bound moves a register's clock by 35 to 49 ps
 each way, and a rule of wider spacing does not change that. Closing them by repair would cost
-more than ten times the area that the release allows. What could close them is a clock
+more than fifteen times the area that the release allows, and did not close hold. What could close them is a clock
 distribution whose wires have no switching neighbours, such as shielded trunks with supply
 wires on both sides and above, which needs a new clock plan and its review. The eleven bound
 rows and the four estimate rows stay in ``signoff/pending`` with the figures of release 1.3.

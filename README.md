@@ -174,7 +174,7 @@ Open:
   flat, and hold at FF of -53.5 ps in the top and flat; these eleven readings are pending.
   The top's clock nets couple a quarter of their capacitance and set its worst paths
   (`runs/records/crosstalk_bound.rst`). A spaced rule on every clock net, the tree on M6 and
-  M7 alone, input buffers kept through hold repair, and a repair against the bound (about 27%
+  M7 alone, input buffers kept through hold repair, and a repair against the bound (about 37%
   more cells, unrouted) did not close it, and a hold guard at the band registers closed the
   estimate's flat hold only at 5.7% more cells (`runs/records/crosstalk_fixes.rst`). Clock wiring without switching neighbours,
   such as shielded trunks, is the remaining cure and needs a new clock plan and its review;
