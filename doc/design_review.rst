@@ -582,8 +582,9 @@ plus its hold slack, which no placement of hold delay changes.
        bound 167 of 916 memory inputs miss hold at FF (worst -33.6 ps).
      - serious
      - A stronger clock driver for each memory, fed from a point earlier than its launching
-       registers, gated history registers included, and a clock report that checks it. Not
-       made in release 1.4.
+       registers, gated history registers included, and a clock report that checks it. A
+       work build with ``BUFx12f`` fed three levels up took the routed hold repair from 454
+       to 192 cells but left flat plain hold at -0.7 ps, so it was not made in release 1.4.
      - ``make crosstalk``, bound hold at FF of the top; sign-off hold of ``ptr_top_meco``
    * - X4
      - No reading times ``scan_en`` itself, since both modes hold it by case analysis. With

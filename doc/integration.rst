@@ -744,6 +744,36 @@ flat, in both modes. Its worst paths are set by the top's clock tree, whose nets
 quarter of their capacitance and whose launch and capture clocks then lie 125 to 136 ps
 apart on the worst paths.
 
+At the top's ports the three readings give the worst slack below, setup at SS and hold at FF
+in func mode, from the top's hand-off views with the tiles' timing models (release_1_4, whose
+layout equals release 1.3's). Flat timing counts the budgets from the mean clock arrival of
+every register, tiles included, so in the plain reading its inputs show about 9 ps more setup
+and 12 ps less hold, and its outputs the reverse. Its worst output readings are ``out_data``
+at +1.5 ps and ``scan_out`` at -11.5 ps of estimate setup, and ``out_data`` at -44.7 ps of
+bound setup. ``scan_en`` is held by case analysis in both modes, so none of the readings
+times it.
+
+==============  ===================  ===================  ===================
+Ports           Plain (ps)           Estimate (ps)        Bound (ps)
+==============  ===================  ===================  ===================
+``in_data``     +135.5, +24.8        +10.6, +19.7         -10.8, -32.3
+``in_valid``    +163.2, +30.0        +81.5, +19.0         +24.3, -37.1
+``in_type``     +205.7, +32.6        +139.4, +20.3        +83.3, -42.8
+``cr_freeze``   +22.7, +19.7         -30.4, +13.4         -92.2, -50.0
+``rst_n``       +183.5, +52.2        +41.8, +23.6         +35.0, -27.8
+``scan_in``     +131.5, +34.9        +49.5, +22.8         +29.1, -33.1
+``out_data``    +95.4, +20.8         +16.3, +16.0         -1.2, -21.5
+``out_valid``   +127.1, +33.2        +52.6, +27.7         +52.6, -12.9
+``out_type``    +143.9, +55.5        +82.7, +41.1         +102.4, +0.1
+``cr_lock``     +84.4, +31.7         +40.1, +23.5         +25.8, -17.7
+``scan_out``    +127.0, +48.1        +53.5, +38.1         +29.2, -7.7
+==============  ===================  ===================  ===================
+
+The bound's port readings take the reference pin of each budget on the block's own clock
+tree, under the bound too, which costs each input about 26 ps of hold at FF (design review,
+case X8). The chip's own crosstalk analysis with its real input and output timing should
+judge the ports, and ``cr_freeze`` first.
+
 Not analysed, by either reading:
 
 * Glitch noise on quiet nets, for which the router has no report.

@@ -86,6 +86,16 @@ At 15 ps, within the budget, the flat hold still missed by 6.2 ps. The guard was
 Why flat timing reads these ends up to 21 ps worse than the top's repair session was not
 found. The setup readings moved by up to 28 ps between these builds, with no change to setup.
 
+Memory clocks
+-------------
+
+The design review found the memories clocked after the registers that feed them (case X3).
+A work build gave each memory a ``BUFx12f`` in place of its ``BUFx4``, fed three levels above
+its nearest leaf instead of two. The routed hold repair then added 192 cells (release 1.3:
+454), and the top's cells fell to 17,466, spares apart (18,098). The bound's hold at FF stayed
+at -54.5 ps at the top and fell to -63.6 ps flat on ``cr_freeze[7]``, and flat timing's plain
+hold at FF read -0.7 ps on one end, which fails the hand-off check. It was not adopted.
+
 Readings
 --------
 
