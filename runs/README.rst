@@ -63,6 +63,10 @@ crosstalk_bound        eb9972c  flat    bound reading   -118.2     n/a    -53.5 
 crosstalk_fixes        87c9148  top     attempt 1       -105.9     n/a    -65.7       n/a       n/a    estimate -13.3
 crosstalk_fixes        87c9148  top     attempt 2       -141.0     n/a    -44.7       n/a       n/a    estimate -41.7
 crosstalk_fixes        eb9972c  top     attempt 3       -9.6       n/a    -54.5       n/a       n/a    +6,642 cells
+release_1_4            d108ce4  tile    metal hand-off  +27.1      0      +6.7        0         0      SIGNOFF PASS
+release_1_4            d108ce4  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
+release_1_4            d108ce4  flat    bound reading   -118.2     n/a    -53.5       n/a       n/a    15 rows pending
+release_1_4            d108ce4  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

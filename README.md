@@ -14,6 +14,53 @@ The specification is `doc/specification.rst`, the ports and registers are in
 with the list of hand-off views, are `doc/integration.rst`. Runs and their records are in
 `runs/`.
 
+## Release 1.4
+
+Release 1.4 judges crosstalk with a second reading beside the router's estimate: a bound from
+the extracted couplings, in which every coupling capacitance counts twice for setup and not
+at all for hold, with no timing window (`runs/records/crosstalk_bound.rst`). `make crosstalk`
+reads both, and the plain reading, at each level and flat in both modes, and reports every
+bus of ports under all three (integration notes, section Crosstalk). The top's constraint
+views are written in a fixed line order, so two builds of one commit give equal manifests in
+every file, and a second testbench checks that idle output slots hold their value and drives
+every tile's cosine to its saturation. Figures come from one run from a clean clone of commit
+d108ce4 with an empty build folder and the locked limits beside it: `make signoff
+SIGNOFF_RECORD=--record`, which gave SIGNOFF PASS in all six configurations, then `make
+release`, which passed sign-off's release bars on all six (4,072 s, record
+`runs/records/release_1_4.rst`). Release 1.4 is signed off, with fifteen crosstalk readings
+open in `signoff/pending`.
+
+The bound misses setup at SS by 114.8 ps at the top and 118.2 ps flat, and hold at FF by 53.5 ps,
+because the top's clock nets couple a quarter of their capacitance and the bound moves a
+register's clock by 35 to 49 ps each way. Five fixes were tried against it and the estimate's
+four misses: a spaced rule on every clock net, the tree on M6 and M7 alone, input buffers kept
+through hold repair, a repair against the bound, and a hold guard at the band registers
+(`runs/records/crosstalk_fixes.rst`). None closed a reading within the 2% of cells that the
+release allows, so the layout is release 1.3's, byte for byte, and fifteen readings stand in
+`signoff/pending`. The design review's sixth set (`doc/design_review.rst`, cases X1 to X9)
+lists what the hold and crosstalk plan still lacks, among them the memories' clock arriving
+after their launching registers and the metal-ECO lock path under the bound.
+
+### Release 1.4 against release 1.3
+
+| figure | release 1.3 | release 1.4 | target |
+| --- | --- | --- | --- |
+| bound, setup SS, tile / top / flat | not read | -16.0 / -114.8 / -118.2 ps | not negative: missed, pending |
+| bound, hold FF, tile / top / flat | not read | +0.4 / -53.5 / -53.5 ps | not negative: missed, pending |
+| estimate, setup SS, top / flat | -30.4 / -18.7 ps | -30.4 / -18.7 ps | not negative: missed, pending |
+| estimate, hold FF, flat | -9.2 ps | -9.2 ps | not negative: missed, pending |
+| sign-off, six configurations | SIGNOFF PASS | SIGNOFF PASS | met |
+| placed cells, tile / top ECO, spares apart | 19,757 / 18,098 | 19,757 / 18,098 | at most 2% above: met |
+| spares, tile / top | 375 / 385 | 375 / 385 | held: met |
+| die area, tile / top | 4,496 / 76,913 um2 | 4,496 / 76,913 um2 | unchanged: met |
+| TT leakage, ECO and metal ECO, tile / top | 0.0376 / 1.2922 mW | 0.0376 / 1.2922 mW | 0.0379 / 1.30 mW: met |
+| TT power on the workload, ECO top | 183.16 mW | 183.16 mW | at most 1% above: met |
+| metal-only ECO of the lock hysteresis | 0 cells added | rebuilt, 0 cells added | met |
+| hand-off manifests of two builds | 28 of 30 files equal | all files equal | equal: met |
+
+Release 1.3 (commit eb9972c, `runs/records/release_1_3.rst`), 1.2 (commit 7156ed6), 1.1
+(commit f94fb16) and 1.0 (commit 792ee41) stay reproducible from their commits.
+
 ## Release 1.3
 
 Release 1.3 puts spare cells into the base layers of both levels and makes a first functional
@@ -171,14 +218,16 @@ Open:
 - A bound from the extracted couplings (every coupling at 2 for setup and 0 for hold, no
   timing window) now stands beside the estimate in `make crosstalk`. On the release 1.3
   hand-off it reads setup at SS of -16.0 ps in the tile, -114.8 ps in the top and -118.2 ps
-  flat, and hold at FF of -53.5 ps in the top and flat; these eleven readings are pending.
+  flat, and hold at FF of -53.5 ps in the top and flat, in release 1.3 and 1.4 alike; these
+  eleven readings are pending.
   The top's clock nets couple a quarter of their capacitance and set its worst paths
   (`runs/records/crosstalk_bound.rst`). A spaced rule on every clock net, the tree on M6 and
   M7 alone, input buffers kept through hold repair, and a repair against the bound (about 37%
   more cells, unrouted) did not close it, and a hold guard at the band registers closed the
-  estimate's flat hold only at 5.7% more cells (`runs/records/crosstalk_fixes.rst`). Clock wiring without switching neighbours,
-  such as shielded trunks, is the remaining cure and needs a new clock plan and its review;
-  release 1.4 has not been made.
+  estimate's flat hold only at 5.7% more cells (`runs/records/crosstalk_fixes.rst`). Clock
+  wiring without switching neighbours, such as shielded trunks, is the remaining cure and needs
+  a new clock plan and its review. The design review's sixth set (cases X1 to X9) lists the
+  other open points of the hold and crosstalk plan.
 - The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
   40 um of a top register, against 50 gates planned (review case S4).
 - The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
