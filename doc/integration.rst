@@ -21,6 +21,9 @@ ends with a crosstalk repair. Its closed databases are those of release 1.0. Fig
 and repeats the tile's. The tile's figures in that build equal those of release 1.1.
 Figures marked ``release_1_3`` come from the build of release 1.3, which rebuilds both levels
 with spare cells in their base layers and makes the lock hysteresis by a metal-only ECO.
+Figures marked ``release_1_4`` come from the build of release 1.4, whose layout files equal
+release 1.3's, and ``crosstalk_bound`` from the bound read afterwards on release 1.3's
+hand-off.
 
 Hand-off views
 --------------
