@@ -418,9 +418,26 @@ simulation flushes every chain.
 Clock gates (``ptr_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) stop the
 sample pipeline when a slot is not valid, the gradient output and angle registers when frozen
 or not valid, the history registers between strobes, and the configuration registers between
-writes. Every gate enable includes the local reset from the same registered branch as the
-registers behind it, so that a reset reaches every register whatever the traffic, freeze or
-configuration.
+writes. In the tiles, and for the top's own configuration registers, every gate enable
+includes the local reset from the same registered branch as the registers behind it, so that a
+reset reaches every register whatever the traffic, freeze or configuration. The top's other
+gates (band, buffer read, queue, history and output merge) carry no reset term, because the
+registers behind them hold data only and the valid bits that qualify that data are reset on the
+free-running clock.
+
+A gated register's clock pulses only on the edges at which the register takes new data, so on
+an idle or invalid cycle, outside reset and scan shift, it stays low. In each tile, the clocks
+of the sample path pulse once for each valid slot of the tile's subcarrier that passes their
+stage, and on no other edge outside reset and scan shift: the staging, product and sum
+registers of each butterfly lane, the tile's output register, the four stages of the trig delay
+line, the product and sum registers of each Stokes lane, the weighted and product registers of
+each gradient lane and the lock detector's filter input. The gradient output register pulses at
+most once for each such slot, and never while the subcarrier is frozen or its adaptation is
+off. At the top, each band's input register pulses once for each valid word that the band's
+buffer gives its tile, and each band's output register once for each valid slot that the tile
+gives. While a reset reaches them, the tile's gates pulse on every edge, so that the reset
+loads the registers behind them, and the band gates stay low. A slot bench run checks each of
+these gates in every tile and band (Top-level testbench, section Slot bench).
 
 Floorplan
 ---------

@@ -33,7 +33,7 @@ output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20.0
 
-# output slots at every edge
+# output slots and clock gates at every edge
 [[extra_bench]]
 top = "ptr_top_slot_tb"
 files = [
@@ -50,6 +50,7 @@ files = [
   "rtl/top/ptr_read_control.sv",
   "rtl/top/ptr_reset_pipe.sv",
   "rtl/top/ptr_top.sv",
+  "tb/ptr_gate_watch.sv",
   "tb/ptr_top_slot_tb.sv",
 ]
 plusargs = ["+test=idle", "+test=cosine"]

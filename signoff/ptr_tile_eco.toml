@@ -45,7 +45,7 @@ reason = "the threshold-voltage swap changes no cell or wire, and the crosstalk 
 figure = "leakage_power_mw"
 max = 0.0379
 
-# output slots at every edge
+# output slots and clock gates at every edge
 [[extra_bench]]
 top = "ptr_top_slot_tb"
 files = [
@@ -62,6 +62,7 @@ files = [
   "rtl/top/ptr_read_control.sv",
   "rtl/top/ptr_reset_pipe.sv",
   "rtl/top/ptr_top.sv",
+  "tb/ptr_gate_watch.sv",
   "tb/ptr_top_slot_tb.sv",
 ]
 plusargs = ["+test=idle", "+test=cosine"]

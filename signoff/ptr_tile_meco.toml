@@ -45,7 +45,7 @@ reason = "the hysteresis is wired from spare cells by metal alone, so the cells,
 figure = "leakage_power_mw"
 max = 0.0379
 
-# output slots at every edge, on the copy's cases
+# output slots and clock gates at every edge, on the copy's cases
 [[extra_bench]]
 top = "ptr_top_slot_tb"
 files = [
@@ -62,6 +62,7 @@ files = [
   "build/meco/source/rtl/top/ptr_read_control.sv",
   "build/meco/source/rtl/top/ptr_reset_pipe.sv",
   "build/meco/source/rtl/top/ptr_top.sv",
+  "build/meco/source/tb/ptr_gate_watch.sv",
   "build/meco/source/tb/ptr_top_slot_tb.sv",
 ]
 plusargs = ["+test=idle +cases=build/meco/source/tests/cases", "+test=cosine +cases=build/meco/source/tests/cases"]

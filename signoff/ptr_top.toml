@@ -34,8 +34,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after the first placement, and the tiles' chains pass through"
 
-# output slots at every edge
+# output slots and clock gates at every edge
 [[extra_bench]]
 top = "ptr_top_slot_tb"
-files = ["tb/ptr_top_slot_tb.sv"]
+files = ["tb/ptr_gate_watch.sv", "tb/ptr_top_slot_tb.sv"]
 plusargs = ["+test=idle", "+test=cosine"]

@@ -49,8 +49,8 @@ reason = "the threshold-voltage swap changes no cell or wire, and the crosstalk 
 figure = "leakage_power_mw"
 max = 1.30
 
-# output slots at every edge
+# output slots and clock gates at every edge
 [[extra_bench]]
 top = "ptr_top_slot_tb"
-files = ["tb/ptr_top_slot_tb.sv"]
+files = ["tb/ptr_gate_watch.sv", "tb/ptr_top_slot_tb.sv"]
 plusargs = ["+test=idle", "+test=cosine"]

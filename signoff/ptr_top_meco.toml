@@ -50,8 +50,8 @@ reason = "the hysteresis changes only the tiles, whose outline and pins stay, so
 figure = "leakage_power_mw"
 max = 1.30
 
-# output slots at every edge, on the copy's cases
+# output slots and clock gates at every edge, on the copy's cases
 [[extra_bench]]
 top = "ptr_top_slot_tb"
-files = ["build/meco/source/tb/ptr_top_slot_tb.sv"]
+files = ["build/meco/source/tb/ptr_gate_watch.sv", "build/meco/source/tb/ptr_top_slot_tb.sv"]
 plusargs = ["+test=idle +cases=build/meco/source/tests/cases", "+test=cosine +cases=build/meco/source/tests/cases"]
