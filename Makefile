@@ -374,7 +374,7 @@ release:
 CI_JOBS ?= 7
 
 .PHONY: ci model-test function-tile function-top
-ci: model-test four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
+ci: model-test proof-trig-weights proof-trig-negative four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
 	model-test-meco function-tile-meco function-top-meco
 
 model-test:

@@ -146,12 +146,14 @@ Stage 1 folds the quadrant and reads V, D and f for both angles. Stage 2 gives a
 sin θ, cos φ and sin φ. Stage 3 forms b_r = rnd_sat(s·cos φ, 9, 10) and b_i = rnd_sat(s·sin φ,
 9, 10). Stage 4 forms c·b_r = rnd_sat(a·b_r, 9, 10) and c·b_i = rnd_sat(a·b_i, 9, 10) for the φ
 gradient. Since cos θ sin θ is at most 1/2, c·b_r and c·b_i lie within ±255 and their
-saturation never acts. Stage 4 also places a copy of (a, b_r, b_i) beside each lane's
-multipliers, negated as (-a,
--b_r, -b_i) when the negation bit (``neg``) is set. The negation bit travels down stages 1 to 4
-with the angles that it was read with, and from there with the sample as its tag. The delay
-line from stage 4 to stage 9 carries cos φ, sin φ, c·b_r, c·b_i and the tag, all without the
-negation.
+saturation never acts. It cannot act even from an arbitrary state of the trig registers, which
+are not reset: b_r and b_i stay within ±511 and a within -512 to 511, so a·b / 512 is at most
+511 in magnitude from the fourth edge after any start. A formal check proves this on the RTL
+(Top-level testbench, section Formal checks). Stage 4 also places a copy of (a, b_r, b_i)
+beside each lane's multipliers, negated as (-a, -b_r, -b_i) when the negation bit (``neg``) is
+set. The negation bit travels down stages 1 to 4 with the angles that it was read with, and
+from there with the sample as its tag. The delay line from stage 4 to stage 9 carries cos φ,
+sin φ, c·b_r, c·b_i and the tag, all without the negation.
 
 Butterfly
 ~~~~~~~~~

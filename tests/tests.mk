@@ -35,3 +35,25 @@ spare-reach-test: $(TILE)/eco/eco.odb
 	grep -E '^round|^error' $(SPARE_REACH)/rounds.log
 	grep -q 'error: no free XOR2x2_ASAP7_75t_R spare within the reach' $(SPARE_REACH)/rounds.log
 	grep -q 'error: no round of $(TILE_MECO_ROUNDS) gave an edit on the spares' $(SPARE_REACH)/rounds.log
+
+# trig weight saturation
+# The weights c*b_r and c*b_i are rounded with saturation, which the arithmetic never reaches:
+# b_r and b_i saturate at 511 in magnitude and a at -512, so a*b / 512 stays within 511. The
+# trig registers are not reset, so the proof starts from any state and holds from the fourth
+# edge on, once the pipeline has been refilled. A saturation that the table does reach, that of
+# the stage 2 magnitude, must give a counterexample.
+PROOF_LOGS := $(BUILD)/proofs
+trig_proof = yosys -q -l $(PROOF_LOGS)/$(1).log -p 'script tests/proofs/trig_read.ys; \
+	sat -tempinduct -seq 4 -maxsteps 8 -verify $(foreach wire,$(2),-prove $(wire) 1)'
+
+.PHONY: proof-trig-weights proof-trig-negative
+proof-trig-weights:
+	mkdir -p $(PROOF_LOGS)
+	$(call trig_proof,weights,u_round_cos_br.fits u_round_cos_bi.fits)
+	grep -q 'Induction step proven: SUCCESS' $(PROOF_LOGS)/weights.log
+
+proof-trig-negative:
+	mkdir -p $(PROOF_LOGS)
+	if $(call trig_proof,negative,g_interpolate[0].u_round.fits) >/dev/null 2>&1; then \
+		echo "the stage 2 saturation was proven unreachable"; exit 1; fi
+	grep -q 'model found for base case: FAIL' $(PROOF_LOGS)/negative.log
