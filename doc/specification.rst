@@ -714,6 +714,11 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
      - Open. A guard of 30 ps closed the estimate's flat hold at 5.7% more cells, over the
        2% allowed, and 15 ps left it at -6.2 ps. A repair against the bound added 6,642
        cells, 37% of the top's, before routing, and hold still missed by 54.5 ps at FF.
+   * - Nets of a metal-only change
+     - The changed nets are routed with double spacing, since x1 spares drive them over
+       long distances.
+     - Closed. The tile's lock hysteresis path through ten spares read -16.0 ps of setup at SS
+       under the bound with the nets at the usual spacing, and +10.0 ps with double spacing.
 
 Spare cells
 -----------
@@ -804,9 +809,11 @@ the same cells in the same places, fill included. It runs as a scripted stage of
    the top, its placement reach. Where a master runs short, that master is barred and the
    cone is mapped again, and the stage stops with an error only when no mapping fits.
 #. The bound spares' inputs are taken off their tie net and joined to the cone's nets, and the
-   changed registers' data pins move to the cone's outputs. Only the changed nets are routed.
-   Every other net is held, and no cell is added, moved or removed, so the old logic stays in
-   place with an open output.
+   changed registers' data pins move to the cone's outputs. Only the changed nets are routed,
+   with double spacing on M2 to M6, because x1 spares drive them over up to two pitches and
+   their coupling would otherwise set the path (section Crosstalk). Every other net is held,
+   and no cell is added, moved or removed, so the old logic stays in place with an open
+   output.
 
 The metal-ECO databases have sign-off configurations of their own with the same limits, whose
 frozen table holds the base layers, pins, pin order, outline and ports, and, at the top, whose

@@ -112,6 +112,14 @@ foreach net [$block getNets] {
         lappend fixed_nets $net
     }
 }
+
+# changed nets spaced
+# The changed nets join spares that lie up to 26 um apart behind x1 drivers, so their wires
+# get double spacing to cut their coupling to neighbours on the same layer.
+create_ndr -name eco_spaced -spacing {M2:M6 *2}
+foreach name [dict keys $changed] {
+    assign_ndr -ndr eco_spaced -net $name
+}
 set_routing_layers -signal $::env(MECO_LAYERS)
 global_route -end_incremental
 lassign [split $::env(MECO_LAYERS) -] bottom top
