@@ -368,7 +368,8 @@ release:
 
 # continuous integration
 # Function checks at both levels (coverage and mutants included), the four-state
-# simulation, the model's own tests, the tile's flow through global placement with its
+# simulation, the model's own tests, the formal check of the trig weights and its failing
+# case, the tile's flow through global placement with its
 # equivalence proof, the early sign-off and the floorplan checks of both levels, and the
 # model tests and function checks of the lock-hysteresis copy.
 CI_JOBS ?= 7

@@ -600,10 +600,11 @@ plus its hold slack, which no placement of hold delay changes.
        +364.7 ps under the bound before the change and +142.0 ps plain after it, and the ECO
        stage checks only the plain reading.
      - serious
-     - The pending row names the cause. The metal-ECO stage should hold the estimate and the
-       bound to the same 5 ps rule as the plain reading, and the spares' reach should be
-       priced with coupling. Open.
-     - ``make crosstalk``, the tile's bound setup at SS
+     - Release 1.5 routes a metal-only change's nets with double spacing, and the path then
+       reads +10.0 ps under the bound and +13.4 ps under the estimate. The metal-ECO stage
+       still checks only the plain reading, and the spares' reach is not priced with
+       coupling. Partly closed.
+     - ``make crosstalk``, the tile's bound setup at SS (release 1.5 record)
    * - X6
      - No fix tried consumed, resized or untied a spare, but legalization moves them despite
        dont_touch: the step after the tree moved 46 top spares by up to 2.70 um.

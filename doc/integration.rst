@@ -23,7 +23,9 @@ Figures marked ``release_1_3`` come from the build of release 1.3, which rebuild
 with spare cells in their base layers and makes the lock hysteresis by a metal-only ECO.
 Figures marked ``release_1_4`` come from the build of release 1.4, whose layout files equal
 release 1.3's, and ``crosstalk_bound`` from the bound read afterwards on release 1.3's
-hand-off.
+hand-off. Figures marked ``release_1_5`` come from the build of release 1.5, in which only the
+tile's metal-only ECO changes: its changed nets are routed with double spacing, and every
+other layout file equals release 1.4's.
 
 Hand-off views
 --------------
@@ -738,23 +740,25 @@ earlier than the top's hand-off constraints, at which the top's coupled hold is 
 freeze inputs, which missed by up to 4.1 ps in release_1_1, now pass. The chip's own noise
 analysis should check this input with its real input timing.
 
-A second reading, the bound, takes the same parasitics with every coupling capacitance
-grounded at twice its value for setup and at none of it for hold, with no timing window
+A second reading, the bound, takes the same parasitics with every coupling capacitance grounded
+at twice its value for setup and at none of it for hold, with no timing window
 (crosstalk_bound). It covers clock nets, which the router's term leaves unchanged. On the
 hand-off of release 1.3 the bound reads setup at SS of -16.0 ps in the tile, -114.8 ps in the
-top and -118.2 ps flat, and hold at FF of +0.4 ps in the tile and -53.5 ps in the top and
-flat, in both modes. Its worst paths are set by the top's clock tree, whose nets couple a
-quarter of their capacitance and whose launch and capture clocks then lie 125 to 136 ps
-apart on the worst paths.
+top and -118.2 ps flat, and hold at FF of +0.4 ps in the tile and -53.5 ps in the top and flat,
+in both modes. The tile's miss was the lock hysteresis path through ten spares, whose changed
+nets release 1.5 routes with double spacing: the tile then reads +10.0 ps of setup and +0.3 ps
+of hold under the bound, and flat -117.8 and -53.5 ps (release_1_5). The bound's worst paths
+are set by the top's clock tree, whose nets couple a quarter of their capacitance and whose
+launch and capture clocks then lie 125 to 136 ps apart on the worst paths.
 
-At the top's ports the three readings give the worst slack below, setup at SS and hold at FF
-in func mode, from the top's hand-off views with the tiles' timing models (release_1_4, whose
-layout equals release 1.3's). Flat timing counts the budgets from the mean clock arrival of
-every register, tiles included, so in the plain reading its inputs show about 9 ps more setup
-and 12 ps less hold, and its outputs the reverse. Its worst output readings are ``out_data``
-at +1.5 ps and ``scan_out`` at -11.5 ps of estimate setup, and ``out_data`` at -44.7 ps of
-bound setup. ``scan_en`` is held by case analysis in both modes, so none of the readings
-times it.
+At the top's ports the three readings give the worst slack below, setup at SS and hold at FF in
+func mode, from the top's hand-off views with the tiles' timing models (release_1_5; the top's
+own readings equal release 1.4's but for ``scan_in``, 0.1 ps apart). Flat timing counts the
+budgets from the mean clock arrival of every register, tiles included, so in the plain reading
+its inputs show about 9 ps more setup and 12 ps less hold, and its outputs the reverse. Its
+worst output readings are ``out_data`` at +1.8 ps and ``scan_out`` at -11.2 ps of estimate
+setup, and ``out_data`` at -46.2 ps of bound setup. ``scan_en`` is held by case analysis in
+both modes, so none of the readings times it.
 
 ==============  ===================  ===================  ===================
 Ports           Plain (ps)           Estimate (ps)        Bound (ps)
@@ -764,7 +768,7 @@ Ports           Plain (ps)           Estimate (ps)        Bound (ps)
 ``in_type``     +205.7, +32.6        +139.4, +20.3        +83.3, -42.8
 ``cr_freeze``   +22.7, +19.7         -30.4, +13.4         -92.2, -50.0
 ``rst_n``       +183.5, +52.2        +41.8, +23.6         +35.0, -27.8
-``scan_in``     +131.5, +34.9        +49.5, +22.8         +29.1, -33.1
+``scan_in``     +131.6, +34.9        +49.5, +22.8         +29.2, -33.1
 ``out_data``    +95.4, +20.8         +16.3, +16.0         -1.2, -21.5
 ``out_valid``   +127.1, +33.2        +52.6, +27.7         +52.6, -12.9
 ``out_type``    +143.9, +55.5        +82.7, +41.1         +102.4, +0.1

@@ -718,7 +718,8 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
      - The changed nets are routed with double spacing, since x1 spares drive them over
        long distances.
      - Closed. The tile's lock hysteresis path through ten spares read -16.0 ps of setup at SS
-       under the bound with the nets at the usual spacing, and +10.0 ps with double spacing.
+       under the bound with the nets at the usual spacing (release 1.4), and +10.0 ps with
+       double spacing (release 1.5).
 
 Spare cells
 -----------
