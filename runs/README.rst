@@ -67,6 +67,12 @@ release_1_4            d108ce4  tile    metal hand-off  +27.1      0      +6.7  
 release_1_4            d108ce4  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
 release_1_4            d108ce4  flat    bound reading   -118.2     n/a    -53.5       n/a       n/a    15 rows pending
 release_1_4            d108ce4  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
+release_1_5            7b91ec3  tile    metal hand-off  +27.1      0      +6.8        0         0      SIGNOFF PASS
+release_1_5            7b91ec3  tile    bound reading   +10.0      n/a    +0.3        n/a       n/a    nets spaced
+release_1_5            7b91ec3  tile    DRC, 4 draws    n/a        n/a    n/a         n/a       0      49 of 49 windows
+release_1_5            7b91ec3  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
+release_1_5            7b91ec3  flat    bound reading   -117.8     n/a    -53.5       n/a       n/a    14 rows pending
+release_1_5            7b91ec3  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the

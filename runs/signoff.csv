@@ -34,13 +34,13 @@ ptr_tile_meco,core_area_um2,4213.04
 ptr_tile_meco,die_area_um2,4495.97
 ptr_tile_meco,excepted_endpoints,0
 ptr_tile_meco,exceptions,2
-ptr_tile_meco,hold_slack_ns,0.006699
+ptr_tile_meco,hold_slack_ns,0.006754
 ptr_tile_meco,period_ns,0.941
-ptr_tile_meco,power_mw,9.99923
+ptr_tile_meco,power_mw,9.99825
 ptr_tile_meco,setup_slack_ns,0.027129
 ptr_tile_meco,synth_cells,18071
 ptr_tile_meco,timed_endpoints,7618
-ptr_tile_meco,wire_length_um,81637.2
+ptr_tile_meco,wire_length_um,81746.6
 ptr_top,bench_angle_loop_cycles,12
 ptr_top,bench_symbols_per_cycle,16
 ptr_top,cell_area_um2,2559.42
@@ -78,7 +78,7 @@ ptr_top_meco,excepted_endpoints,0
 ptr_top_meco,exceptions,2
 ptr_top_meco,hold_slack_ns,0.002783
 ptr_top_meco,period_ns,0.941
-ptr_top_meco,power_mw,183.176
+ptr_top_meco,power_mw,183.168
 ptr_top_meco,setup_slack_ns,0.022714
 ptr_top_meco,synth_cells,10232
 ptr_top_meco,timed_endpoints,21102

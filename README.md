@@ -14,6 +14,46 @@ The specification is `doc/specification.rst`, the ports and registers are in
 with the list of hand-off views, are `doc/integration.rst`. Runs and their records are in
 `runs/`.
 
+## Release 1.5
+
+Release 1.5 routes the nets of a metal-only change with double spacing, because x1 spares
+drive them over up to two cluster pitches. That closes the tile's one miss under the
+crosstalk bound: the lock hysteresis path through ten spares reads +10.0 ps of setup at SS,
+where release 1.4 read -16.0 ps. Only the tile's metal-only ECO changes in the layout. The slot
+testbench now checks every sample-path clock gate edge by edge, which catches three of the
+four mutants that survived release 1.4, and a formal check proves that the fourth, the
+saturation of the trig unit's c·b rounding, can never act (`tests/README.rst`, sections Clock
+gates and Formal checks). Figures come from one run from a clean clone of commit 7b91ec3 with
+an empty build folder and the locked limits beside it: `make signoff SIGNOFF_RECORD=--record`,
+which gave SIGNOFF PASS in all six configurations, then `make release` (record
+`runs/records/release_1_5.rst`), which passed sign-off's release bars on all six (4,039 s). Release 1.5 is signed off. Fourteen crosstalk readings stay open in
+`signoff/pending`, each after at least three attempts (`runs/records/crosstalk_fixes.rst`):
+the bound's misses at the top and flat come from the top's clock tree, whose nets couple a
+quarter of their capacitance, and the estimate's from the freeze inputs and the tiles' history
+outputs.
+
+### Release 1.5 against release 1.4
+
+| figure | release 1.4 | release 1.5 | target |
+| --- | --- | --- | --- |
+| bound, setup SS, tile / top / flat | -16.0 / -114.8 / -118.2 ps | +10.0 / -114.8 / -117.8 ps | not negative: tile met, top and flat pending |
+| bound, hold FF, tile / top / flat | +0.4 / -53.5 / -53.5 ps | +0.3 / -53.5 / -53.5 ps | not negative: tile met, top and flat pending |
+| estimate, setup SS, tile / top / flat | +2.0 / -30.4 / -18.7 ps | +13.4 / -30.4 / -18.4 ps | not negative: tile met, top and flat pending |
+| estimate, hold FF, flat | -9.2 ps | -9.6 ps | not negative: missed, pending |
+| sign-off, six configurations | SIGNOFF PASS | SIGNOFF PASS | met |
+| placed cells, tile / top ECO, spares apart | 19,757 / 18,098 | 19,757 / 18,098 | at most 2% above release 1.3: met |
+| spares, tile / top | 375 / 385 | 375 / 385 | held: met |
+| die area, tile / top | 4,496 / 76,913 um2 | 4,496 / 76,913 um2 | unchanged: met |
+| TT leakage, ECO and metal ECO, tile / top | 0.0376 / 1.2922 mW | 0.0376 / 1.2922 mW | 0.0379 / 1.30 mW: met |
+| TT power on the workload, ECO top | 183.16 mW | 183.16 mW | at most 1% above release 1.3: met |
+| metal-only ECO of the lock hysteresis | 0 cells added | 0 cells added, nets spaced | met |
+| surviving mutants, tile / top | 1 / 3 | 0 / 1, proved to change no output | each answered: met |
+| hand-off manifests of two builds | all files equal | all files equal | equal: met |
+
+Release 1.4 (commit d108ce4, `runs/records/release_1_4.rst`), 1.3 (commit eb9972c), 1.2
+(commit 7156ed6), 1.1 (commit f94fb16) and 1.0 (commit 792ee41) stay reproducible from their
+commits.
+
 ## Release 1.4
 
 Release 1.4 judges crosstalk with a second reading beside the router's estimate: a bound from
@@ -57,9 +97,6 @@ after their launching registers and the metal-ECO lock path under the bound.
 | TT power on the workload, ECO top | 183.16 mW | 183.16 mW | at most 1% above: met |
 | metal-only ECO of the lock hysteresis | 0 cells added | rebuilt, 0 cells added | met |
 | hand-off manifests of two builds | 28 of 30 files equal | all files equal | equal: met |
-
-Release 1.3 (commit eb9972c, `runs/records/release_1_3.rst`), 1.2 (commit 7156ed6), 1.1
-(commit f94fb16) and 1.0 (commit 792ee41) stay reproducible from their commits.
 
 ## Release 1.3
 
@@ -203,31 +240,22 @@ files; flat timing, the scan shift simulations, the hand-off timing agreement, t
 four-state simulation and the Vt mix, each from the project's own scripts.
 
 Open:
-- Four coupled readings of the crosstalk estimate stay negative in release 1.3, listed in
-  `signoff/pending`: the top's and the flat hierarchy's setup at SS on the freeze inputs
-  (-30.4 and -18.7 ps) and the flat hold at FF in both modes (-9.2 ps). The plain
-  readings pass. Crosstalk rests on the router's estimate, which does not follow the
-  extracted couplings. Glitch noise, coupling between the levels and clock-net coupling are
-  not analysed, and the top keeps the router's noise cures off. On `cr_freeze[3]`, 38 of the
-  59 ps of coupling fall on one stage: the hold repair after the tree turned its input buffer
-  into a delay cell (HB1xp67), which drives a 24 um net, as it did 521 of the top's 548 input
-  buffers (`runs/records/release_1_3.rst`). A trial on the release build that gave those
-  buffers a BUFx2 back before the crosstalk repair cleared every freeze input (worst +8.0 ps)
-  but left the top's coupled setup at -29.1 ps on internal paths, so the flow stays as
-  released (`runs/records/input_buffer_trial.rst`).
-- A bound from the extracted couplings (every coupling at 2 for setup and 0 for hold, no
-  timing window) now stands beside the estimate in `make crosstalk`. On the release 1.3
-  hand-off it reads setup at SS of -16.0 ps in the tile, -114.8 ps in the top and -118.2 ps
-  flat, and hold at FF of -53.5 ps in the top and flat, in release 1.3 and 1.4 alike; these
-  eleven readings are pending.
-  The top's clock nets couple a quarter of their capacitance and set its worst paths
+- Fourteen crosstalk readings stay negative in release 1.5, listed in `signoff/pending`.
+  The router's estimate misses the top's and the flat hierarchy's setup at SS on the freeze
+  inputs (-30.4 and -18.4 ps) and the flat hold at FF in both modes (-9.6 ps). The bound from
+  the extracted couplings (every coupling at 2 for setup and 0 for hold, no timing window)
+  misses setup at SS by 114.8 ps at the top and 117.8 ps flat, and hold by 53.5 ps at FF and
+  62.8 ps at SS at the top and flat, in both modes. The plain readings pass, and the tile
+  passes both readings since release 1.5 spaces the metal-only change's nets. The top's
+  clock nets couple a quarter of their capacitance and set the bound's worst paths
   (`runs/records/crosstalk_bound.rst`). A spaced rule on every clock net, the tree on M6 and
-  M7 alone, input buffers kept through hold repair, and a repair against the bound (about 37%
-  more cells, unrouted) did not close it, and a hold guard at the band registers closed the
-  estimate's flat hold only at 5.7% more cells (`runs/records/crosstalk_fixes.rst`). Clock
-  wiring without switching neighbours, such as shielded trunks, is the remaining cure and needs
-  a new clock plan and its review. The design review's sixth set (cases X1 to X9) lists the
-  other open points of the hold and crosstalk plan.
+  M7 alone, input buffers kept through hold repair, a repair against the bound (about 37% more
+  cells, unrouted) and a hold guard at the band registers (closing the estimate's flat hold
+  only at 5.7% more cells) did not close them (`runs/records/crosstalk_fixes.rst`,
+  `runs/records/input_buffer_trial.rst`). Clock wiring without switching neighbours, such as
+  shielded trunks, is the remaining cure and needs a new clock plan and its review. The
+  design review's sixth set (cases X1 to X9) lists the other open points of the hold and
+  crosstalk plan. Glitch noise and coupling between the levels are not analysed.
 - The top's spares serve smaller changes than the tile's: 5 to 30 spare gates lie within
   40 um of a top register, against 50 gates planned (review case S4).
 - The metal-ECO top's frozen table starts from the leakage ECO's netlist, because sign-off's
@@ -241,12 +269,12 @@ Open:
 - The DRC deck runs on a sample of windows. With more seeds after the release, it has covered
   all 49 windows of the metal-ECO tile and 666 of the top's 780; 114 top windows (15%) were
   not checked (`runs/records/drc_windows.rst`).
-- Four mutants survive sign-off's mutant check within its bars (three clock-gate enables that
-  open on more cycles, and the saturation of one tile's cosine rounding at the top). A second
-  bench (`tb/ptr_top_slot_tb.sv`, runs idle and cosine) now checks that idle output slots hold
-  and drives every tile's cosine to saturation, but none of the four is killed: the enables
-  change only a tile output loaded by its reset flush, which no port of the top shows, and the
-  c·b rounding cannot saturate (`tests/README.rst`, Mutants that no test reaches).
+- One mutant survives sign-off's mutant check at the top, none in the tile, with the slot
+  bench (`tb/ptr_top_slot_tb.sv`), which checks idle output slots and every sample-path clock
+  gate. The survivor holds the saturation of one tile's c·b rounding, which a formal check
+  proves can never act (`make proof-trig-weights`), so no test can catch it. Extra benches do
+  not count at a release, whose bars judge the design's own bench (96.7% of all mutants and
+  90% of control mutants at the top).
 - No capture-mode test patterns or fault coverage exist; the scan simulation moves data only.
 
 ## Build and test
@@ -256,7 +284,7 @@ rebuilds both levels from the sources to GDS and runs the four-state simulation,
 shift simulations, the Vt-mix checks, flat timing and the whole sign-off of each level, then
 the leakage and crosstalk ECO of both with its sign-off, the metal-only ECO (`make
 meco-source`, `make meco-tile`, `make meco-top`), the hand-off with its checks, the metal
-ECO's sign-off and the crosstalk estimate (`make crosstalk`). `make release` runs sign-off's
+ECO's sign-off and the crosstalk readings (`make crosstalk`). `make release` runs sign-off's
 release bars on the six configurations. `make handoff` writes the hand-off views, and `make
 finish-tile` and `make finish-top` stop at the closed GDS.
 
