@@ -24,8 +24,9 @@ with spare cells in their base layers and makes the lock hysteresis by a metal-o
 Figures marked ``release_1_4`` come from the build of release 1.4, whose layout files equal
 release 1.3's, and ``crosstalk_bound`` from the bound read afterwards on release 1.3's
 hand-off. Figures marked ``release_1_5`` come from the build of release 1.5, in which only the
-tile's metal-only ECO changes: its changed nets are routed with double spacing, and every
-other layout file equals release 1.4's.
+tile's metal-only ECO changes: its changed nets are routed with double spacing. The closed
+and leakage-ECO databases of both levels and the top's metal-ECO DEF equal release 1.4's, and
+the top's GDS changes with the tiles that it holds.
 
 Hand-off views
 --------------

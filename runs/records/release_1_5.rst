@@ -7,7 +7,7 @@ tile's one miss under the crosstalk bound, and answers the four mutants that sur
 them, and a formal check shows that the fourth changes no output. Only the tile's metal-only
 ECO changes in the layout. Its 56 changed nets take the same spares and pins as in release
 1.4, now with double spacing on M2 to M6. The base layers of both levels, the closed and
-leakage-ECO databases and the top's own layout equal release 1.4's.
+leakage-ECO databases and the top's metal-ECO DEF equal release 1.4's.
 
 It was built and judged from a clean clone of commit 7b91ec3 with an empty build folder and
 the locked limits beside the clone, on 8 threads: ``make signoff THREADS=8
