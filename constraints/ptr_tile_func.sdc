@@ -1,5 +1,6 @@
 # units: ps and fF
-set period 941
+# The grade's file, read first, sets the period.
+set period $func_period
 
 # clock
 create_clock -name clk -period $period [get_ports clk]

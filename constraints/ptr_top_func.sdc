@@ -1,7 +1,8 @@
 # units: ps and fF
+# The grade's file, read first, sets the period and the port delays.
 
 # clock
-set period 941
+set period $func_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -37,23 +38,23 @@ set outside [at_mean_arrival clk]
 
 # channelizer stream, west
 set stream_in [get_ports {in_data* in_valid* in_type*}]
-set_input_delay {*}$outside -max 425 $stream_in
+set_input_delay {*}$outside -max $stream_in_delay $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
 
 # rotated stream, east
 set stream_out [get_ports {out_data* out_valid* out_type*}]
-set_output_delay {*}$outside -max 515 $stream_out
+set_output_delay {*}$outside -max $stream_out_delay $stream_out
 set_output_delay {*}$outside -min 0 $stream_out
 
 # carrier recovery, east
-set_input_delay {*}$outside -max 612 [get_ports cr_freeze*]
+set_input_delay {*}$outside -max $carrier_delay [get_ports cr_freeze*]
 set_input_delay {*}$outside -min 0 [get_ports cr_freeze*]
-set_output_delay {*}$outside -max 612 [get_ports cr_lock*]
+set_output_delay {*}$outside -max $carrier_delay [get_ports cr_lock*]
 set_output_delay {*}$outside -min 0 [get_ports cr_lock*]
 
 # reset and scan, south
 set south_in [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -max 375 $south_in
+set_input_delay {*}$outside -max $port_delay $south_in
 set_input_delay {*}$outside -min 0 $south_in
-set_output_delay {*}$outside -max 375 [get_ports scan_out*]
+set_output_delay {*}$outside -max $port_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

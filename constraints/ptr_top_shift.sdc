@@ -1,4 +1,5 @@
 # units: ps and fF
+# The grade's file, read first, sets the port delays.
 
 # clock
 set period 5000
@@ -36,10 +37,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # other inputs
 set quiet_in [get_ports {in_data* in_valid* in_type* cr_freeze* rst_n}]
-set_input_delay {*}$outside -max 375 $quiet_in
+set_input_delay {*}$outside -max $port_delay $quiet_in
 set_input_delay {*}$outside -min 0 $quiet_in
 
 # other outputs
 set quiet_out [get_ports {out_data* out_valid* out_type* cr_lock*}]
-set_output_delay {*}$outside -max 375 $quiet_out
+set_output_delay {*}$outside -max $port_delay $quiet_out
 set_output_delay {*}$outside -min 0 $quiet_out

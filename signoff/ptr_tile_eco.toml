@@ -8,11 +8,11 @@ gds = "build/ptr_tile/eco/eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ptr_tile_func.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_tile_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ptr_tile_shift.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_tile_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,11 +8,11 @@ gds = "build/ptr_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ptr_top_func.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ptr_top_shift.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_shift.sdc"]
 
 [[macro]]
 name = "ptr_tile"

@@ -8,11 +8,11 @@ gds = "build/ptr_top/eco/eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ptr_top_func.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ptr_top_shift.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_shift.sdc"]
 
 # The tiles are the ECO tile, judged by its own configuration. Its abstract is the closed
 # tile's and its timing views come from the ECO database.

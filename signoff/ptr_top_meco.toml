@@ -8,11 +8,11 @@ gds = "build/ptr_top/meco/meco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ptr_top_func.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ptr_top_shift.sdc"]
+sdc = ["constraints/grade_1062.sdc", "constraints/ptr_top_shift.sdc"]
 
 # The tiles are the hysteresis ECO's tile, judged by its own configuration, with timing views
 # from its database.

@@ -87,7 +87,7 @@ TILE_ECO := $(TILE)/eco
 TILE_ECO_LIBS = $(call asap7_libs,SS,$(TILE_VT)) \
 	$(call asap7_libs,FF,$(TILE_VT)) \
 	$(call asap7_libs,TT,$(TILE_VT))
-TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) DONT_USE_CELLS='$(DONT_USE)'
+TILE_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) GRADE=$(GRADE) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: eco-tile
 eco-tile: $(TILE_ECO)/eco.odb
@@ -155,7 +155,7 @@ $(TILE_ECO_VIEWS)/ptr_tile.v $(TILE_ECO_VIEWS)/ptr_tile.gds: $(TILE_ECO)/eco.odb
 # GDS merges the ECO tile's.
 TOP_ECO := $(TOP)/eco
 top_eco_libs = $(call asap7_libs,$(1),$(TOP_VT)) $(TILE_ECO_VIEWS)/ptr_tile_$(2).lib $(SRAM_LIBS)
-TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELLS='$(DONT_USE)' \
+TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) GRADE=$(GRADE) DONT_USE_CELLS='$(DONT_USE)' \
 	TILE_VIEWS=$(abspath $(TILE_ECO_VIEWS))
 
 .PHONY: eco-top
@@ -210,5 +210,5 @@ $(TOP_ECO_VIEWS)/ptr_top.v $(TOP_ECO_VIEWS)/ptr_top.gds: $(TOP_ECO)/eco.odb
 signoff-eco: eco-tile eco-views-tile eco-top
 	python3 flow/scripts/vt_mix.py $(TILE_ECO)/eco.v --slvt-max 35 --rvt-min 30
 	python3 flow/scripts/vt_mix.py $(TOP_ECO)/eco.v --slvt-max 35 --rvt-min 30
-	signoff run signoff/ptr_tile_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile_eco
-	signoff run signoff/ptr_top_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top_eco
+	signoff run signoff/ptr_tile$(GRADE_SUFFIX)_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_eco
+	signoff run signoff/ptr_top$(GRADE_SUFFIX)_eco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_eco

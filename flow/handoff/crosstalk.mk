@@ -29,12 +29,12 @@ $(CROSSTALK)/ptr_top_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(TOP
 		XT_SPEF=$(HANDOFF)/ptr_top/ptr_top_$(call crosstalk_corner,ptr_top_$*).spef)
 
 $(CROSSTALK)/flat_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(FLAT_TIMING_LIBS) tools/crosstalk.tcl \
-		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
+		$(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc
 	$(call crosstalk_run,flat_$*,XT_LIBS='$(call timing_libs,$(flat_library_corner_$(call crosstalk_corner,flat_$*)),$(TOP_VT)) $(SRAM_LIBS)' \
 		XT_NETLISTS='$(HANDOFF)/ptr_tile/ptr_tile.v $(HANDOFF)/ptr_top/ptr_top.v' XT_TOP=ptr_top \
 		XT_SPEF=$(HANDOFF)/ptr_top/ptr_top_$(call crosstalk_corner,flat_$*).spef \
 		XT_TILE_SPEF=$(HANDOFF)/ptr_tile/ptr_tile_$(call crosstalk_corner,flat_$*).spef \
-		XT_SDC=constraints/ptr_top_$(call crosstalk_mode,flat_$*).sdc XT_SIGNOFF_MODE=$(call crosstalk_mode,flat_$*))
+		XT_SDC=$(CONSTRAINTS)/ptr_top_$(call crosstalk_mode,flat_$*).sdc XT_SIGNOFF_MODE=$(call crosstalk_mode,flat_$*))
 
 # $(call crosstalk_net_files,level,corner): the delay files, classes and parasitics of one session
 crosstalk_net_files = $(subst $(space),$(comma),$(strip $(foreach part,plain.sdf coupled.sdf bound.sdf classes,\

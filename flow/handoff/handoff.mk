@@ -35,7 +35,7 @@ $(HANDOFF)/ptr_top/ptr_top%: $(TOP_MECO_VIEWS)/ptr_top%
 define handoff_sdc
 mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 HANDOFF_LIBS='$(4)' HANDOFF_LEFS='$(5)' HANDOFF_DEF=$(6:.odb=.def) HANDOFF_SPEF=$(dir $(6))parasitics.spef \
-HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=constraints/$(1)_$(2).sdc HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(CONSTRAINTS)/$(1)_$(2).sdc HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
 openroad -no_init -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$(2)_$(3)_sdc.log 2>&1 || \
 	{ tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3)_sdc.log; exit 1; }
 ! grep -n '^ *source\|/opt/\|SIGNOFF' $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
@@ -49,7 +49,7 @@ handoff_timing_libs = $(foreach corner,SS TT FF,$(call timing_libs,$(corner),$(T
 $(HANDOFF)/ptr_tile/ptr_tile_%.sdc: $(TILE_MECO)/meco.odb $(TILE_MECO)/parasitics.spef flow/scripts/handoff_sdc.tcl $(TILE_SDC_MODES) $(handoff_timing_libs)
 	$(call handoff_sdc,ptr_tile,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(tile_view_corner_$(call handoff_corner,$*)),$(TILE_VT)),$(TILE_LEFS),$(TILE_MECO)/meco.odb)
 
-$(HANDOFF)/ptr_top/ptr_top_%.sdc: $(TOP_MECO)/meco.odb $(TOP_MECO)/parasitics.spef flow/scripts/handoff_sdc.tcl constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc $(handoff_timing_libs)
+$(HANDOFF)/ptr_top/ptr_top_%.sdc: $(TOP_MECO)/meco.odb $(TOP_MECO)/parasitics.spef flow/scripts/handoff_sdc.tcl $(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc $(handoff_timing_libs)
 	$(call handoff_sdc,ptr_top,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(top_view_corner_$(call handoff_corner,$*)),$(TOP_VT)) $(TILE_MECO_VIEWS)/ptr_tile_$(call handoff_corner,$*).lib $(SRAM_LIBS),$(TOP_MECO_LEFS),$(TOP_MECO)/meco.odb)
 
 # manifest
@@ -96,7 +96,7 @@ $(HANDOFF_CHECKS)/scan_top/pass: $(HANDOFF)/ptr_top/ptr_top.v $(HANDOFF)/ptr_til
 HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat_timing
 
 $(HANDOFF_FLAT)/%.log: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
-		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
+		$(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc
 	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(HANDOFF)/ptr_top/ptr_top.v,$(HANDOFF)/ptr_tile/ptr_tile.v,$(HANDOFF)/ptr_top,$(HANDOFF)/ptr_tile,$@)
 
 $(HANDOFF_FLAT)/pass: $(foreach mode,func shift flow,$(HANDOFF_FLAT)/$(mode)_slow.log $(HANDOFF_FLAT)/$(mode)_fast.log)
@@ -135,8 +135,8 @@ HANDOFF_AGREEMENT_PS := 2
 .PHONY: handoff-agreement
 handoff-agreement: $(HANDOFF_CHECKS)/timing/pass
 	python3 flow/scripts/handoff_agreement.py $(HANDOFF_CHECKS)/timing/slack.txt \
-		--report ptr_tile=$(BUILD)/signoff/ptr_tile_meco/report.json \
-		--report ptr_top=$(BUILD)/signoff/ptr_top_meco/report.json \
+		--report ptr_tile=$(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_meco/report.json \
+		--report ptr_top=$(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_meco/report.json \
 		--tolerance-ps $(HANDOFF_AGREEMENT_PS) | tee $(HANDOFF_CHECKS)/agreement.txt
 
 # clock

@@ -142,7 +142,7 @@ $(TILE_MECO_VIEWS)/ptr_tile.v $(TILE_MECO_VIEWS)/ptr_tile.gds: $(TILE_MECO)/meco
 # inside. Its parasitics are the leakage ECO's, because no wire of it changed.
 top_meco_libs = $(call asap7_libs,$(1),$(TOP_VT)) $(TILE_MECO_VIEWS)/ptr_tile_$(2).lib $(SRAM_LIBS)
 TOP_MECO_LEFS = $(TILE_LEFS) $(TILE_MECO_VIEWS)/ptr_tile.lef $(SRAM_LEFS)
-TOP_MECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) DONT_USE_CELLS='$(DONT_USE)' \
+TOP_MECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) GRADE=$(GRADE) DONT_USE_CELLS='$(DONT_USE)' \
 	TILE_VIEWS=$(abspath $(TILE_MECO_VIEWS))
 
 .PHONY: meco-top
@@ -205,5 +205,5 @@ $(TOP_MECO_VIEWS)/ptr_top.v $(TOP_MECO_VIEWS)/ptr_top.gds: $(TOP_MECO)/meco.odb
 signoff-meco: meco-tile meco-views-tile meco-top meco-views-top four-state-meco
 	python3 flow/scripts/vt_mix.py $(TILE_MECO)/meco.v --slvt-max 35 --rvt-min 30
 	python3 flow/scripts/vt_mix.py $(TOP_MECO)/meco.v --slvt-max 35 --rvt-min 30
-	signoff run signoff/ptr_tile_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile_meco
-	signoff run signoff/ptr_top_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top_meco
+	signoff run signoff/ptr_tile$(GRADE_SUFFIX)_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_meco
+	signoff run signoff/ptr_top$(GRADE_SUFFIX)_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_meco

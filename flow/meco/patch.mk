@@ -3,7 +3,8 @@
 # frozen database. The ECO's changes to them are a patch applied to a copy in the build, and
 # the copy's bench cases are generated again from its patched model. The patch must apply
 # exactly, without fuzz, and any rejected hunk stops the stage.
-MECO := $(BUILD)/meco
+# The copy does not depend on the grade, so both grades share the released grade's.
+MECO := build/meco
 MECO_SOURCE := $(MECO)/source
 MECO_PATCH := eco/lock_hysteresis.patch
 MECO_FILES := $(shell find rtl model tb tests doc -type f ! -name '*.pyc' ! -path '*/__pycache__/*' \

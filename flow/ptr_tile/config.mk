@@ -22,9 +22,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
+# The 1.125 GHz grade keeps the released grade's outline and rows, which 60% utilization
+# gave, so that the top and the chip take either grade's tile.
+ifeq ($(GRADE),1125)
+export DIE_AREA = 0 0 67.052 67.052
+export CORE_AREA = 1 1 66.052 66.052
+else
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1
+endif
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
 

@@ -2,7 +2,7 @@
 TOP := $(BUILD)/ptr_top
 TOP_STAMPS := $(TOP)/stamps
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := constraints/ptr_top_func.sdc
+TOP_SDC := $(CONSTRAINTS)/ptr_top_func.sdc
 TOP_VT := LVT RVT SLVT
 TOP_SLOW_LIBS := $(call asap7_libs,SS,$(TOP_VT))
 TOP_FAST_LIBS := $(call asap7_libs,FF,$(TOP_VT))
@@ -25,7 +25,7 @@ TOP_MACRO_LIBS := $(TILE_VIEWS)/ptr_tile_slow.lib $(SRAM_LIBS)
 # becomes a port buffer.
 TOP_HOLD_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) A*xp*_ASAP7* HA*xp*_ASAP7* \
 	INVxp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
-top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) \
+top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) GRADE=$(GRADE) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$(1)'
 TOP_FLOW = $(call top_flow,$(DONT_USE))
@@ -216,9 +216,9 @@ $(TOP)/checks/floorplan.pass: $(TOP)/place.def $(TOP)/floorplan.def flow/ptr_top
 		{ echo "signoff/ptr_top_power.toml does not match the power grid; run make top-power-sources"; exit 1; }
 	touch $@
 
-$(TOP)/checks/early.pass: $(TOP)/place.def signoff/ptr_top.toml signoff/ptr_top_power.toml $(TOP_SDC) constraints/ptr_top_shift.sdc
+$(TOP)/checks/early.pass: $(TOP)/place.def signoff/ptr_top$(GRADE_SUFFIX).toml signoff/ptr_top_power.toml $(TOP_SDC) $(CONSTRAINTS)/ptr_top_shift.sdc
 	mkdir -p $(dir $@)
-	signoff run signoff/ptr_top.toml --early $< > $(TOP)/checks/early.log 2>&1 || { tail -30 $(TOP)/checks/early.log; exit 1; }
+	signoff run signoff/ptr_top$(GRADE_SUFFIX).toml --early $< > $(TOP)/checks/early.log 2>&1 || { tail -30 $(TOP)/checks/early.log; exit 1; }
 	tail -1 $(TOP)/checks/early.log
 	touch $@
 
@@ -276,7 +276,7 @@ $(TOP_VIEWS)/ptr_top.gds: $(TOP)/final.odb
 	mkdir -p $(dir $@)
 	cp $(TOP)/final.gds $@
 
-$(TOP_VIEWS)/ptr_top_%.sdc: constraints/ptr_top_%.sdc
+$(TOP_VIEWS)/ptr_top_%.sdc: $(CONSTRAINTS)/ptr_top_%.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -294,7 +294,7 @@ flat_library_corner_slow := SS
 flat_library_corner_fast := FF
 define flat_timing
 mkdir -p $(dir $(7))
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ptr_top_$(if $(filter flow,$(1)),func,$(1)).sdc \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(CONSTRAINTS)/ptr_top_$(if $(filter flow,$(1)),func,$(1)).sdc \
 FLAT_LIBS='$(call timing_libs,$(flat_library_corner_$(2)),$(TOP_VT)) $(SRAM_LIBS)' \
 FLAT_NETLISTS='$(4) $(3)' \
 FLAT_TOP_SPEF=$(5)/ptr_top_$(2).spef FLAT_TILE_SPEF=$(6)/ptr_tile_$(2).spef \
@@ -312,7 +312,7 @@ flat-timing: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) $(FLAT_TIMING_LIBS)
 	$(MAKE) --no-print-directory -j 4 $(FLAT)/pass
 
 $(FLAT)/%.log: $(TOP_VIEW_FILES) $(TOP_TILE_INPUTS) flow/ptr_top/flat_timing.tcl $(FLAT_TIMING_LIBS) \
-		constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc
+		$(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc
 	$(call flat_timing,$(call flat_mode,$*),$(call flat_corner,$*),$(TOP_VIEWS)/ptr_top.v,$(TILE_VIEWS)/ptr_tile.v,$(TOP_VIEWS),$(TILE_VIEWS),$@)
 
 $(FLAT)/pass: $(foreach mode,func shift,$(FLAT)/$(mode)_slow.log $(FLAT)/$(mode)_fast.log)
@@ -350,9 +350,9 @@ vt-mix-top: $(TOP)/final.odb
 
 # picture of the routed top for the run records, cut to 1,000 pixels and 64 colours
 .PHONY: top-picture
-top-picture: runs/images/ptr_top.png
+top-picture: runs/images/ptr_top$(GRADE_SUFFIX).png
 
-runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
+runs/images/ptr_top$(GRADE_SUFFIX).png: $(TOP)/final.odb flow/scripts/save_image.tcl
 	mkdir -p $(TOP)/images
 	IMAGE_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(TILE_VIEWS)/ptr_tile.lef' \
 	IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$(abspath $(TOP)/images/final.png) QT_QPA_PLATFORM=offscreen \
@@ -360,10 +360,10 @@ runs/images/ptr_top.png: $(TOP)/final.odb flow/scripts/save_image.tcl
 	convert $(TOP)/images/final.png -resize 1000x -colors 64 PNG8:$@
 
 # whole sign-off of the top, after the project's own checks; its levels check reads the
-# tile's run in $(BUILD)/signoff/ptr_tile
+# tile's run in $(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)
 .PHONY: signoff-top
 signoff-top: scan-sim-top vt-mix-top views-top flat-timing $(TOP)/reports/final_clock.rpt
-	signoff run signoff/ptr_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top
+	signoff run signoff/ptr_top$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)
 
 # input hold report
 # Hold delay cells of the closed top by class, and the hold budget of sample paths term by
@@ -374,12 +374,12 @@ input_hold_lib_corner_FF := fast
 .PHONY: input-hold
 input-hold: $(TOP)/reports/input_hold_SS.rpt $(TOP)/reports/input_hold_FF.rpt
 
-$(TOP)/reports/input_hold_%.rpt: $(TOP)/final.def $(BUILD)/signoff/ptr_top/parasitics/%.spef flow/ptr_top/input_hold.tcl \
+$(TOP)/reports/input_hold_%.rpt: $(TOP)/final.def $(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)/parasitics/%.spef flow/ptr_top/input_hold.tcl \
 		$(call timing_libs,SS,$(TOP_VT)) $(call timing_libs,FF,$(TOP_VT))
 	mkdir -p $(dir $@)
 	HOLD_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SRAM_LEFS) $(TILE_VIEWS)/ptr_tile.lef' \
 	HOLD_LIBS='$(call timing_libs,$*,$(TOP_VT)) $(TILE_VIEWS)/ptr_tile_$(input_hold_lib_corner_$*).lib $(SRAM_LIBS)' \
-	HOLD_DEF=$(TOP)/final.def HOLD_SPEF=$(BUILD)/signoff/ptr_top/parasitics/$*.spef \
+	HOLD_DEF=$(TOP)/final.def HOLD_SPEF=$(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)/parasitics/$*.spef \
 	HOLD_SDC=$(TOP_SDC) HOLD_CORNER=$* \
 	openroad -no_init -no_splash -exit flow/ptr_top/input_hold.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^\[\|^Warning' $@.log > $@
