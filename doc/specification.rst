@@ -829,3 +829,146 @@ Both macros are abstracts with a typical-only Liberty view and no GDS. Each has 
 project. Every macro input needs about 50 ps of hold at every corner. Timing on paths to and
 from the macros, hold buffers at their pins, and the IR drop that rests on the assumed macro
 powers are estimates, and the run records mark them so.
+
+Speed grades
+------------
+
+The block has two speed grades from one RTL: the released grade at 1.0625 GHz (941 ps) and a
+1.125 GHz grade (889 ps), which carries 2.25 GBd per subcarrier at 16 symbols a cycle. Both
+grades have the same outlines, pin positions, spare cells and threshold-voltage limits, so the
+chip's floorplan takes either. Each grade has its own constraints file of period and port
+delays, read ahead of the level's constraints, its own build folder and its own sign-off
+configurations (``ptr_tile_1125``, ``ptr_top_1125`` and their ``_eco`` and ``_meco`` forms).
+The top of a grade holds that grade's tiles.
+
+Budgets at 889 ps
+~~~~~~~~~~~~~~~~~
+
+=====================================  =====  ======================  ===========================
+Ports                                  Mode   Outside                 Inside, 889 ps (941 ps)
+=====================================  =====  ======================  ===========================
+``in_*``                               func   400 ps (45%)            459 ps (486 ps)
+``out_*``                              func   489 ps (55%)            370 ps (396 ps)
+``cr_freeze``, ``cr_lock``             func   612 ps (69%)            247 ps (299 ps)
+``rst_n``, ``scan_*``, others          func   356 ps (40%)            503 ps (536 ps)
+``scan_*``                             shift  2,000 ps (40% of 5 ns)  2,970 ps
+tile ports                             func   356 ps (40%)            503 ps (535 ps)
+=====================================  =====  ======================  ===========================
+
+The carrier-recovery ports keep 612 ps outside, because the wire across the chip's FFT array
+does not get faster with the clock, so their window inside the block shrinks by the whole
+52 ps. The uncertainties (30 ps setup, 8 ps hold) do not scale with the period. Scan shift and
+every hold check are the same as in the released grade.
+
+Path classes at 889 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The released grade's closed databases (release 1.5) were timed again at 889 ps with this
+grade's constraints and sign-off's parasitics (``make grade-paths``). A class is the group of
+paths between two register banks or from one port bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 10 34
+
+   * - Class, end from start
+     - Setup at SS
+     - Ends
+     - What closes it
+   * - tile, angle update ``theta_step``, ``phi_step`` from the gradient products (stage 11)
+     - -28.4 ps
+     - 38
+     - SLVT and sizing on the rounding and step-shift adders
+   * - tile, trig-weighted sums (stage 9) from the trig delay line
+     - -26.0 ps
+     - 46
+     - SLVT, and placement of the delay line's last entry beside the gradient unit
+   * - tile, Stokes sums (stage 8), products with S1 (stage 10)
+     - -23.2 ps
+     - 18
+     - SLVT and sizing
+   * - tile, butterfly sums (stage 6) and products (stage 5)
+     - -22.5 ps
+     - 60
+     - SLVT and sizing
+   * - tile, coefficient products (stage 3) and the coefficient fan-out from the trig unit
+       (stage 4)
+     - -20.7 ps
+     - 31
+     - SLVT and sizing on the products, buffering of the fan-out to both butterflies
+   * - top, freeze inputs ``cr_freeze`` into the freeze registers
+     - -39.4 ps
+     - 8
+     - SLVT freeze registers, strong input buffers, hold delay sized to the window (below)
+   * - top, configuration decoder ``entry_due`` from the read pointers
+     - -20.2 ps
+     - 5
+     - SLVT and sizing
+   * - top, lock outputs, feeders, output merge, band registers
+     - more than +250 ps
+     - 0
+     - nothing
+   * - top, memory reads (1R1W into the read registers, single-port into the output merge)
+     - +366 and +429 ps, estimates
+     - 0
+     - nothing
+
+The tile misses on 207 ends within 60 ps of zero, and every stage of the angle loop is among
+them, so no single stage limits the grade. None needs more than the 30 to 40 ps that the
+SLVT share and sizing gave in the released grade's closure, and no class needs an RTL change.
+Hold at FF does not change with the period: the closed databases read +10.5 ps (tile) and
++2.2 ps (top, history memory data pin, an estimate) at 889 ps.
+
+Freeze inputs
+~~~~~~~~~~~~~
+
+A freeze input is captured at the east edge within 247 ps of the mean clock arrival. In the
+released closed top at SS the freeze registers' clock arrives 54 ps before the mean and the RVT
+register takes 34.5 ps of setup, so the input buffer and hold delay must fit in 158 ps. They
+took 194 ps there (a weak input buffer of 58 ps and two hold cells of 136 ps). At FF the same
+registers' clock arrives 35 ps after the mean, so their hold needs 46 ps of path at FF in the
+top's own timing and about 23 ps more in flat timing, where the mean counts the tiles'
+registers as well. The hold delay that FF needs is about 2.3 times longer at SS, which sets the
+window.
+
+Timed on the released database, SLVT freeze registers (13.7 ps of setup) bring the worst input
+to -29.2 ps, and strong SLVT input buffers in place of the weak ones to +4.3 ps or more on every
+input whose buffer was changed, while hold at FF stays at +15.6 ps or more. The grade therefore
+closes the freeze inputs with SLVT registers, strong input buffers and hold delay sized by the
+routed repair, and keeps the released grade's freeze clock tap (one level above the leaves) and
+its 30 ps input hold guard. The lock outputs are launched by registers at the same edge, whose
+early clock gives them more than 250 ps to spare.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The released closed tile uses 27.9% SLVT with its worst end at +23 ps, and its leakage ECO brings
+that to 14.6%. Closing 30 to 40 ps more is expected to take the closed tile to 31 to 35% SLVT,
+within the 35% limit, and the leakage ECO to about 18 to 22%. The closed top uses 0.2% SLVT and
+needs it only on the classes above, well under 1%. RVT stays above 60% at both levels after the
+ECO. The closed databases' mix is reported, and their sign-off holds the same limits.
+
+IR drop
+~~~~~~~
+
+Dynamic power scales with the clock, 5.9% more at 889 ps, and the SLVT added for closure raises
+leakage, which is small against it (0.05 mW of 10 mW in the tile). The released grade reads
+0.35% in the tile and 1.56% at the top, with macros at 3 and 5 mW. At 3.2 and 5.3 mW and the
+higher clock the estimate is about 0.37% and 1.66%, within the 1% and 2% shares.
+
+Lock hysteresis at 889 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only change's path through ten x1 spares read +135.1 ps of setup at SS at 941 ps in
+its own timing check and +10.0 ps under the crosstalk bound, so at 889 ps it keeps about
++83 ps in sign-off's reading. Its bound reading is expected to fall to about -42 ps, and is
+then listed with the other bound readings. Its cut points need 100 ps of slack at 941 ps; at
+889 ps the same 100 ps is asked of the grade's database, so the cone may grow by a few gates.
+
+Settings
+~~~~~~~~
+
+The grade's flow settings differ from the released grade's only where a path asks for it, and
+each stands in the flow's configuration with its reason. The tile's outline is given as a die
+and core area equal to the released grade's, since 60% utilization of the grade's own cell
+area would give another outline.
