@@ -63,7 +63,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # pins
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The 1.125 GHz grade places its pins where the released grade's are, since the pin
+# placer would move them with the grade's own placement.
+ifeq ($(GRADE),1125)
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ptr_top/pins_1062.tcl
+else
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/pins.tcl
+endif
 export PLACE_PINS_ARGS = -min_distance 0.192 -corner_avoidance 2
 
 # placement

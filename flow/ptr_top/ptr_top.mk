@@ -92,7 +92,7 @@ $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # global placement: first placement, scan stitch, pins, timing-driven placement
 $(TOP_STAMPS)/global_place: $(TOP)/floorplan.odb FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/release_strips.tcl flow/ptr_top/global_place_done.tcl flow/scripts/spare_cells.tcl tools/top_global_place.tcl,$(DONT_USE))
+	$(call content_stamp,$@,$(TOP)/floorplan.odb $(TOP_FLOW_INPUTS) flow/ptr_top/scan_chains.tcl flow/ptr_top/pins.tcl flow/ptr_top/pins_1062.tcl flow/ptr_top/release_strips.tcl flow/ptr_top/global_place_done.tcl flow/scripts/spare_cells.tcl tools/top_global_place.tcl,$(DONT_USE))
 
 $(TOP)/global_place.odb: $(TOP_STAMPS)/global_place
 	$(call top_restore,floorplan,2_floorplan,2_floorplan)
