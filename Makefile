@@ -375,21 +375,49 @@ SIGNOFF_RECORD ?=
 # both levels and its sign-off in the same order, the metal-only ECO on it, the hand-off
 # from the metal-ECO databases with the same checks on it, the metal ECO's sign-off, and
 # the hand-off's timing against that sign-off.
-.PHONY: signoff
-signoff: four-state signoff-tile signoff-top signoff-eco handoff handoff-checks signoff-meco handoff-agreement crosstalk
+# make signoff-grade does this for the grade that GRADE names, and make signoff for both
+# grades, the released one first, whose hand-off the other's pins are compared with. The
+# four-state simulation runs on the RTL and so only once.
+.PHONY: signoff signoff-grade
+signoff-grade: $(if $(GRADE_SUFFIX),,four-state) signoff-tile signoff-top signoff-eco handoff handoff-checks \
+	signoff-meco handoff-agreement crosstalk $(if $(GRADE_SUFFIX),grade-pins)
+
+# $(call each_grade,target): the target in every grade, one after the other
+define each_grade
+$(foreach grade,$(GRADES),
+$(MAKE) --no-print-directory GRADE=$(grade) $(1))
+endef
+
+signoff:
+	$(call each_grade,signoff-grade)
 
 # release
-# The release bars of sign-off on the six configurations, tile before top, after make
-# signoff has built and judged them.
+# The release bars of sign-off on the six configurations of each grade, tile before top,
+# after make signoff has built and judged them (make release-grade for the grade that
+# GRADE names).
 RELEASE_CONFIGS := $(foreach config,ptr_tile ptr_top ptr_tile_eco ptr_top_eco ptr_tile_meco ptr_top_meco,$(subst ptr_tile,ptr_tile$(GRADE_SUFFIX),$(subst ptr_top,ptr_top$(GRADE_SUFFIX),$(config))))
 define release_runs
 $(foreach config,$(RELEASE_CONFIGS),
 signoff run signoff/$(config).toml --release -j $(THREADS) --out $(BUILD)/signoff/release/$(config))
 endef
 
-.PHONY: release
-release:
+.PHONY: release release-grade
+release-grade:
 	$(release_runs)
+
+release:
+	$(call each_grade,release-grade)
+
+# The 1.125 GHz grade's hand-off abstracts must have the released grade's outline and pins.
+.PHONY: grade-pins
+grade-pins: $(HANDOFF)/ptr_tile/MANIFEST.txt $(HANDOFF)/ptr_top/MANIFEST.txt
+	python3 flow/scripts/compare_pins.py build/handoff/ptr_tile/ptr_tile.lef $(HANDOFF)/ptr_tile/ptr_tile.lef
+	python3 flow/scripts/compare_pins.py build/handoff/ptr_top/ptr_top.lef $(HANDOFF)/ptr_top/ptr_top.lef
+
+# the 1.125 GHz grade's early sign-off of both levels on their placed layouts
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1125 early-tile early-top
 
 # pin positions of the released grade, which the 1.125 GHz grade places with its floorplan
 .PHONY: pin-files
@@ -414,7 +442,7 @@ check-grade-configs:
 CI_JOBS ?= 7
 
 .PHONY: ci model-test function-tile function-top
-ci: check-grade-configs model-test proof-trig-weights proof-trig-negative four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
+ci: check-grade-configs ci-grade model-test proof-trig-weights proof-trig-negative four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
 	model-test-meco function-tile-meco function-top-meco
 
 model-test:

@@ -46,7 +46,7 @@ crosstalk_ports = $(foreach level,ptr_tile ptr_top flat,\
 	--ports $(level)=$(CROSSTALK)/$(level)_func_slow.ports,$(CROSSTALK)/$(level)_func_fast.ports)
 
 $(CROSSTALK)/report.txt: $(foreach run,$(CROSSTALK_RUNS),$(CROSSTALK)/$(run).summary) flow/scripts/crosstalk_table.py signoff/pending
-	python3 flow/scripts/crosstalk_table.py --out $@.new --pending signoff/pending $(crosstalk_ports) \
+	python3 flow/scripts/crosstalk_table.py --out $@.new --pending signoff/pending $(if $(GRADE_SUFFIX),--grade $(GRADE)) $(crosstalk_ports) \
 		$(foreach run,$(CROSSTALK_RUNS),--summary $(call crosstalk_level,$(run))=$(CROSSTALK)/$(run).summary) \
 		$(crosstalk_nets) || { rm -f $@.new; exit 1; }
 	mv $@.new $@

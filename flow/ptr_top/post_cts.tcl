@@ -112,7 +112,7 @@ foreach bterm [$block getBTerms] {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "D"} {
         lappend freeze_registers $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }

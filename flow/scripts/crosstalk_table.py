@@ -6,7 +6,8 @@ driver.
 A negative coupled reading fails unless signoff/pending lists it under the key
 crosstalk-LEVEL-MODE-CORNER-CHECK (check setup or hold), a negative bound unless it is listed
 under crosstalk-bound-LEVEL-MODE-CORNER-CHECK, and a row of such a key under which nothing
-fails is an error too. The neutral readings must equal the plain one.
+fails is an error too. A speed grade other than the released one puts its name after the
+prefix (crosstalk-1125-..., crosstalk-bound-1125-...), and only its own rows count for it. The neutral readings must equal the plain one.
 
 A net's delta is the change of its driver's arc into the net plus the change of its wire
 delay, the largest over the driver's arcs and loads, late from the maximum delays and early
@@ -220,14 +221,17 @@ def read_ports(path):
     return rows
 
 
-def read_pending(path):
-    """Rows of the crosstalk keys in signoff/pending, with their reasons."""
+def read_pending(path, grade):
+    """Rows of the grade's crosstalk keys in signoff/pending, with their reasons."""
     if not path.is_file():
         fail(f"{path} is missing")
     rows = {}
     for line in path.read_text().splitlines():
         fields = line.split(None, 1)
-        if fields and fields[0].startswith("crosstalk-"):
+        if not fields or not fields[0].startswith("crosstalk-"):
+            continue
+        match = re.match(r"crosstalk(?:-bound)?-(\d+)-", fields[0])
+        if (match.group(1) if match else "") == grade:
             if len(fields) < 2:
                 fail(f"{path}: {fields[0]} has no reason")
             rows[fields[0]] = fields[1].strip()
@@ -242,6 +246,7 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", default="", help="speed grade other than the released one")
     args = parser.parse_args()
     if not args.summary:
         fail("no summary given")
@@ -265,7 +270,8 @@ def main():
             mode, corner, setup, _, hold, _ = rows[reading]
             for check, value in (("setup", setup), ("hold", hold)):
                 if value < 0:
-                    negative.append((f"{prefix}-{level}-{mode}-{corner}-{check}",
+                    grade = f"-{args.grade}" if args.grade else ""
+                    negative.append((f"{prefix}{grade}-{level}-{mode}-{corner}-{check}",
                                      f"{level} {mode} {corner}: {reading} {check} {value:.1f} ps"))
 
     for item in args.nets:
@@ -318,7 +324,7 @@ def main():
                 cells.append(f"{slow[(group, direction, reading)][0]:>7}/{fast[(group, direction, reading)][1]:>7}")
             lines.append(f"  {group:12} {direction:6} " + " ".join(cells))
 
-    pending = read_pending(Path(args.pending))
+    pending = read_pending(Path(args.pending), args.grade)
     failed = False
     lines.append("")
     for key, text in negative:
