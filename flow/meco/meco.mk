@@ -18,8 +18,9 @@ TILE_SPARE_MASTERS := $(filter-out DFF%,$(filter %_ASAP7_75t_R,$(tile_spare_clus
 # paths that it feeds: at 60 ps a bit of the error level with 71 ps of slack was tapped, and
 # the error filter's adder behind it lost 4.9 ps. A gate's spare lies within the reach (um, x
 # plus y) of its place, two cluster pitches. A master that runs short is barred and the cone
-# is mapped again, and spares at router violations are passed over, in up to the rounds. The
-# tile's worst setup at SS and hold at FF may fall by the margin (ps) at most.
+# is mapped again, and spares at router violations or without pin access are passed over, in
+# up to the rounds. The tile's worst setup at SS and hold at FF may fall by the margin (ps) at
+# most.
 TILE_MECO_PREFIX := eco_lock_
 TILE_MECO_CUT_SLACK := 100
 TILE_MECO_REACH := 26
@@ -58,10 +59,14 @@ for round in $(shell seq $(TILE_MECO_ROUNDS)); do \
 	python3 flow/meco/dead_logic.py --def $(TILE_ECO)/eco.def --lef $(TILE_LEFS) --liberty $(TILE_SLOW_LIBS) \
 		--binding $(5)/binding.txt --out $(5)/dead.txt > $(5)/dead.rpt || exit 1; \
 	cat $(5)/dead.rpt; \
-	MECO_LIBS='$(TILE_SLOW_LIBS)' MECO_DB=$(TILE_ECO)/eco.odb MECO_BINDING='$(5)/binding.txt $(5)/dead.txt' \
+	( MECO_LIBS='$(TILE_SLOW_LIBS)' MECO_DB=$(TILE_ECO)/eco.odb MECO_BINDING='$(5)/binding.txt $(5)/dead.txt' \
 	MECO_LAYERS=$(TILE_MECO_LAYERS) MECO_OUT_DB=$(5)/edit.odb MECO_NETS=$(5)/changed_nets.txt \
 	MECO_AVOIDED=$(5)/avoided.txt MECO_WIRING_CHECK='$(PNR_WIRING_CHECK)' MECO_DRC_BEFORE=$(5)/drc_before.rpt MECO_DRC=$(5)/drc.rpt \
-	$(call pnr_script,flow/meco/metal_eco.tcl,$(5)/logs/metal_eco_$$round.log); \
+	$(call pnr_script,flow/meco/metal_eco.tcl,$(5)/logs/metal_eco_$$round.log) ) || { \
+		spare=$$(sed -n 's|.*No access point for \(spare_[^/ ]*\)/.*|\1|p' $(5)/logs/metal_eco_$$round.log | head -1); \
+		if [ -z "$$spare" ]; then exit 1; fi; \
+		echo "$$spare" >> $(5)/avoided.txt; \
+		echo "metal eco: no pin access at $$spare, which the next binding passes over"; continue; }; \
 	grep '^metal eco' $(5)/logs/metal_eco_$$round.log; \
 	if [ -f $(5)/edit.odb ]; then break; fi; \
 done; \
