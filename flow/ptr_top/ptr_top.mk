@@ -31,8 +31,10 @@ top_flow = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_O
 TOP_FLOW = $(call top_flow,$(DONT_USE))
 TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
 # hold margin of the routed repair, against the router's own extraction; the repair pads
-# well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow)
-TOP_ROUTED_HOLD_MARGIN_PS := 0
+# well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow).
+# The 1.125 GHz grade keeps 2 ps, since with none sign-off read its closed top's hold at FF
+# at -0.11 ps on a deskew memory's write data.
+TOP_ROUTED_HOLD_MARGIN_PS := $(if $(GRADE_SUFFIX),2,0)
 # The input ports get this much more. The router's timer gives an input delay at its
 # reference pin a common-path credit that sign-off's does not (up to 10 ps), and flat timing
 # counts the port budgets from the mean clock arrival of every register, tiles included,
@@ -118,9 +120,29 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_HOLD_FLOW) do-cts
 	$(call top_views,cts,4_cts,4_cts)
 
+# freeze input window
+# The 1.125 GHz grade leaves a freeze input 247 ps inside the block, and the hold repairs'
+# input guards pad it past setup: sign-off read -13.8 ps at SS on cr_freeze[1] at the
+# metal-ECO top of its first build. After each repair that pads these inputs, their
+# registers and the cells before them take lower threshold voltages until setup at SS keeps
+# the floor, as long as hold at FF keeps its own (flow/ptr_top/freeze_window.tcl). The
+# released grade's layout does not change.
+TOP_FREEZE_WINDOW := $(if $(GRADE_SUFFIX),1)
+TOP_FREEZE_SETUP_FLOOR_PS := 5
+TOP_FREEZE_HOLD_FLOOR_PS := 20
+
+# $(call freeze_window,database,slow libraries,fast libraries,log)
+define freeze_window
+$(if $(TOP_FREEZE_WINDOW),WINDOW_SLOW_LIBS='$(2)' WINDOW_FAST_LIBS='$(3)' WINDOW_DB=$(1) WINDOW_OUT_DB=$(1) \
+WINDOW_SDC=$(TOP_SDC) WINDOW_SETUP_FLOOR_PS=$(TOP_FREEZE_SETUP_FLOOR_PS) WINDOW_HOLD_FLOOR_PS=$(TOP_FREEZE_HOLD_FLOOR_PS) \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+$(call pnr_script,flow/ptr_top/freeze_window.tcl,$(4))
+grep '^freeze window' $(4))
+endef
+
 # global and detailed routing, with filler cells, then the routed hold repair
 $(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl,$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS) $(TOP_ROUTED_INPUT_HOLD_GUARD_PS))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl $(if $(TOP_FREEZE_WINDOW),flow/ptr_top/freeze_window.tcl),$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS) $(TOP_ROUTED_INPUT_HOLD_GUARD_PS) $(value freeze_window) $(TOP_FREEZE_WINDOW) $(TOP_FREEZE_SETUP_FLOOR_PS) $(TOP_FREEZE_HOLD_FLOOR_PS))
 
 $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_restore,cts,4_cts,4_cts)
@@ -131,6 +153,7 @@ $(TOP)/route.odb: $(TOP_STAMPS)/route
 	ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS) ROUTED_INPUT_HOLD_GUARD_PS=$(TOP_ROUTED_INPUT_HOLD_GUARD_PS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(call pnr_script,tools/routed_hold.tcl,$(TOP)/logs/routed_hold.log)
+	$(call freeze_window,$(TOP_RESULTS)/5_route.odb,$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS),$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS),$(TOP)/logs/freeze_window.log)
 	$(call top_views,route,5_route,5_route)
 
 # final report and GDS, merged with the tile's own
