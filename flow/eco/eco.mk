@@ -162,7 +162,7 @@ TOP_ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) GRADE=$(GRADE
 eco-top: $(TOP_ECO)/eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/final.odb $(TILE_ECO_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py $(if $(TOP_FREEZE_WINDOW),flow/ptr_top/freeze_window.tcl),$(value freeze_window) $(TOP_FREEZE_WINDOW) $(TOP_FREEZE_SETUP_FLOOR_PS) $(TOP_FREEZE_HOLD_FLOOR_PS) $(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(TOP_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(TOP_CROSSTALK_INPUT_HOLD_GUARD_PS) $(TOP_CROSSTALK_HOLD_OPTIONS) $(TOP_CROSSTALK_LOCK_CLOCK_TREE) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
+	$(call content_stamp,$@,$(TOP)/final.odb $(TOP_SDC) $(TILE_ECO_VIEW_FILES) $(ECO_SCRIPT) $(CROSSTALK_SCRIPT) flow/scripts/write_views.tcl flow/scripts/gds_clear_dates.py $(if $(TOP_FREEZE_WINDOW),flow/ptr_top/freeze_window.tcl),$(value freeze_window) $(TOP_FREEZE_WINDOW) $(TOP_FREEZE_SETUP_FLOOR_PS) $(TOP_FREEZE_HOLD_FLOOR_PS) $(TOP_FREEZE_LAUNCH_HOLD_FLOOR_PS) $(call top_eco_libs,SS,slow) $(call top_eco_libs,FF,fast) $(call top_eco_libs,TT,typical) $(TOP_SWAP_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(TOP_ECO_FLOW) $(TOP_KEPT_PARTS) $(TOP_CROSSTALK_OPTIONS) $(CROSSTALK_SETUP_MARGIN_PS) $(TOP_CROSSTALK_HOLD_MARGIN_PS) $(TOP_CROSSTALK_INPUT_HOLD_GUARD_PS) $(TOP_CROSSTALK_HOLD_OPTIONS) $(TOP_CROSSTALK_LOCK_CLOCK_TREE) $(CROSSTALK_SCAN_GUARD_PS) $(value vt_swap) $(value crosstalk_repair) $(value eco_views) $(value eco_gds))
 
 $(TOP_ECO)/eco.odb: $(TOP_STAMPS)/eco
 	$(call vt_swap,$(TOP)/final.odb,$(TOP_SDC),$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(call top_eco_libs,TT,typical),$(TOP_ECO),$(TOP_SWAP_SETUP_MARGIN_PS))

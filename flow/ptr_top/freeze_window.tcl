@@ -5,7 +5,9 @@
 # setup is shorter, and then the cells between port and register take their LVT master, the
 # slowest at SS first, since LVT loses less delay at FF than it gains at SS. A swap that
 # takes the input's hold at FF below the hold floor is undone. The hold floor keeps the
-# 15 ps by which flat timing reads these inputs' hold below the top's own timing.
+# 15 ps by which flat timing reads these inputs' hold below the top's own timing. An SLVT
+# register launches sooner, so its swap is undone too where the paths that it launches, such
+# as its scan chain step, fall below their own floor.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env(WINDOW_[string toupper $corner]_LIBS) {
@@ -23,6 +25,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 # slacks and floors in ps, the libraries' unit
 set setup_floor $::env(WINDOW_SETUP_FLOOR_PS)
 set hold_floor $::env(WINDOW_HOLD_FLOOR_PS)
+set launch_hold_floor $::env(WINDOW_LAUNCH_HOLD_FLOOR_PS)
 proc ps {value} {
   format %.1f $value
 }
@@ -33,7 +36,18 @@ proc hold_slack {pin} {
   get_property $pin slack_min
 }
 
-# swaps one cell to another threshold voltage; undone when hold falls below the floor
+# worst hold slack at the ends that a register launches
+proc launch_hold_slack {inst} {
+  set worst 1e9
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  foreach end [get_fanout -from $outputs -endpoints_only] {
+    set worst [expr {min($worst, [hold_slack $end])}]
+  }
+  return $worst
+}
+
+# swaps one cell to another threshold voltage; undone when the input's hold falls below its
+# floor, or, for the register, the hold of the paths that it launches below theirs
 proc try_swap {inst flavour pin} {
   set old [get_property $inst ref_name]
   set new [regsub {_(R|L|SL)$} $old _$flavour]
@@ -41,7 +55,8 @@ proc try_swap {inst flavour pin} {
     return 0
   }
   replace_cell $inst $new
-  if {[hold_slack $pin] < $::hold_floor} {
+  if {[hold_slack $pin] < $::hold_floor
+      || ([string match SDFH* $old] && [launch_hold_slack $inst] < $::launch_hold_floor)} {
     replace_cell $inst $old
     return 0
   }

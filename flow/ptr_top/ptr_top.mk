@@ -125,16 +125,25 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts
 # input guards pad it past setup: sign-off read -13.8 ps at SS on cr_freeze[1] at the
 # metal-ECO top of its first build. After each repair that pads these inputs, their
 # registers and the cells before them take lower threshold voltages until setup at SS keeps
-# the floor, as long as hold at FF keeps its own (flow/ptr_top/freeze_window.tcl). The
-# released grade's layout does not change.
+# the floor, as long as hold at FF keeps its own (flow/ptr_top/freeze_window.tcl). In the
+# closed top the step also runs ahead of the routed hold repair, whose padding stops at
+# zero setup: without it the closed flat hierarchy read -1.1 ps of hold at FF on
+# cr_freeze[1]. The released grade's layout does not change.
+# Ahead of the routed repair the step makes room for its padding instead: 40 ps of setup,
+# about what 15 ps more hold at FF costs at SS, with no hold floor, since the repair pads
+# hold after it.
 TOP_FREEZE_WINDOW := $(if $(GRADE_SUFFIX),1)
 TOP_FREEZE_SETUP_FLOOR_PS := 5
 TOP_FREEZE_HOLD_FLOOR_PS := 20
+TOP_FREEZE_LAUNCH_HOLD_FLOOR_PS := 5
+TOP_FREEZE_ROUTED_SETUP_FLOOR_PS := 40
+TOP_FREEZE_ROUTED_HOLD_FLOOR_PS := -1000
 
-# $(call freeze_window,database,slow libraries,fast libraries,log)
+# $(call freeze_window,database,slow libraries,fast libraries,log[,setup floor,hold floor])
 define freeze_window
 $(if $(TOP_FREEZE_WINDOW),WINDOW_SLOW_LIBS='$(2)' WINDOW_FAST_LIBS='$(3)' WINDOW_DB=$(1) WINDOW_OUT_DB=$(1) \
-WINDOW_SDC=$(TOP_SDC) WINDOW_SETUP_FLOOR_PS=$(TOP_FREEZE_SETUP_FLOOR_PS) WINDOW_HOLD_FLOOR_PS=$(TOP_FREEZE_HOLD_FLOOR_PS) \
+WINDOW_SDC=$(TOP_SDC) WINDOW_SETUP_FLOOR_PS=$(or $(5),$(TOP_FREEZE_SETUP_FLOOR_PS)) WINDOW_HOLD_FLOOR_PS=$(or $(6),$(TOP_FREEZE_HOLD_FLOOR_PS)) \
+WINDOW_LAUNCH_HOLD_FLOOR_PS=$(TOP_FREEZE_LAUNCH_HOLD_FLOOR_PS) \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,flow/ptr_top/freeze_window.tcl,$(4))
 grep '^freeze window' $(4))
@@ -142,11 +151,12 @@ endef
 
 # global and detailed routing, with filler cells, then the routed hold repair
 $(TOP_STAMPS)/route: $(TOP)/cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl $(if $(TOP_FREEZE_WINDOW),flow/ptr_top/freeze_window.tcl),$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS) $(TOP_ROUTED_INPUT_HOLD_GUARD_PS) $(value freeze_window) $(TOP_FREEZE_WINDOW) $(TOP_FREEZE_SETUP_FLOOR_PS) $(TOP_FREEZE_HOLD_FLOOR_PS))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(TOP_FLOW_INPUTS) tools/routed_hold.tcl $(if $(TOP_FREEZE_WINDOW),flow/ptr_top/freeze_window.tcl),$(TOP_HOLD_DONT_USE) $(TOP_ROUTED_HOLD_MARGIN_PS) $(TOP_ROUTED_INPUT_HOLD_GUARD_PS) $(value freeze_window) $(TOP_FREEZE_WINDOW) $(TOP_FREEZE_SETUP_FLOOR_PS) $(TOP_FREEZE_HOLD_FLOOR_PS) $(TOP_FREEZE_LAUNCH_HOLD_FLOOR_PS) $(TOP_FREEZE_ROUTED_SETUP_FLOOR_PS) $(TOP_FREEZE_ROUTED_HOLD_FLOOR_PS))
 
 $(TOP)/route.odb: $(TOP_STAMPS)/route
 	$(call top_restore,cts,4_cts,4_cts)
 	$(TOP_HOLD_FLOW) do-route
+	$(call freeze_window,$(TOP_RESULTS)/5_route.odb,$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS),$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS),$(TOP)/logs/freeze_window_routed.log,$(TOP_FREEZE_ROUTED_SETUP_FLOOR_PS),$(TOP_FREEZE_ROUTED_HOLD_FLOOR_PS))
 	ROUTED_SLOW_LIBS='$(TOP_SLOW_LIBS) $(TOP_MACRO_LIBS)' \
 	ROUTED_FAST_LIBS='$(TOP_FAST_LIBS) $(TILE_VIEWS)/ptr_tile_fast.lib $(SRAM_LIBS)' \
 	ROUTED_DB=$(TOP_RESULTS)/5_route.odb ROUTED_SDC=$(TOP_RESULTS)/5_route.sdc \
