@@ -32,9 +32,10 @@ TOP_FLOW = $(call top_flow,$(DONT_USE))
 TOP_HOLD_FLOW = $(call top_flow,$(TOP_HOLD_DONT_USE))
 # hold margin of the routed repair, against the router's own extraction; the repair pads
 # well past it (1,469 cells at a margin of 3 ps against 1,030 at 0, in two runs of this flow).
-# The 1.125 GHz grade keeps 2 ps, since with none sign-off read its closed top's hold at FF
-# at -0.11 ps on a deskew memory's write data.
-TOP_ROUTED_HOLD_MARGIN_PS := $(if $(GRADE_SUFFIX),2,0)
+# The 1.125 GHz grade keeps 4 ps: sign-off read its closed top's hold at FF at -0.11 ps on a
+# deskew memory's write data with a margin of 0 ps, and again at -0.12 ps with 2 ps, so the
+# router's reading of that pin lies more than 2 ps above sign-off's.
+TOP_ROUTED_HOLD_MARGIN_PS := $(if $(GRADE_SUFFIX),4,0)
 # The input ports get this much more. The router's timer gives an input delay at its
 # reference pin a common-path credit that sign-off's does not (up to 10 ps), and flat timing
 # counts the port budgets from the mean clock arrival of every register, tiles included,
