@@ -47,7 +47,10 @@ TOP_CROSSTALK_OPTIONS := -skip_vt_swap
 # sign-off's setup at SS missed by 1.3 ps on cr_freeze[0] (work builds of release 1.3).
 TILE_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
 TOP_CROSSTALK_HOLD_OPTIONS := -hold_missed_only
-TOP_CROSSTALK_INPUT_HOLD_GUARD_PS := 20
+# The 1.125 GHz grade guards them by 30 ps: with 20 ps its flat timing read -0.7 ps of hold at
+# FF on cr_freeze[4], 19 ps below the top's own reading, and its freeze window step takes
+# back the setup that the padding costs.
+TOP_CROSSTALK_INPUT_HOLD_GUARD_PS := $(if $(GRADE_SUFFIX),30,20)
 # The tile's clock-tree cells are locked during its repair, whose legalization moved two of
 # them in a work build, which the frozen clock tree fails. The top's stayed in place.
 TILE_CROSSTALK_LOCK_CLOCK_TREE := 1
