@@ -15,7 +15,9 @@ after that build was made. The fifth set was worked through the spare-cell plan 
 metal-only ECO method of release 1.3 before the base layers were rebuilt for the release.
 The sixth set was worked through the hold and crosstalk plan (the specification's section
 Crosstalk and the fixes tried against the extracted bound) with the release 1.3 hand-off,
-before release 1.4 was built.
+before release 1.4 was built. The seventh set was worked by hand through the plan of the
+1.125 GHz grade (the specification's section Speed grades) with only the requirements, the
+grade's limits and the plan, before the grade's layout was judged.
 
 First review
 ------------
@@ -642,3 +644,121 @@ plus its hold slack, which no placement of hold delay changes.
      - minor
      - The record and the specification give the corrected figures. The conclusion stands.
      - Record of the crosstalk fixes, attempt 3
+
+1.125 GHz grade
+---------------
+
+The cases below were worked through the grade's plan at 889 ps. A window is an input's setup
+slack at SS plus the SS delay that its hold slack at FF would buy, about 2.3 times that slack
+for the kit's RVT delay cells. The runs named in the last column are the grade's work build
+and sign-off runs of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The freeze inputs keep 247 ps inside. With the plan's figures (SLVT register, strong
+       input buffer, released hold delay) the worst bit has a window of 40.2 ps at SS, and
+       the routed repair's 30 ps input hold guard costs 33.1 ps of it, so the top's own setup
+       reads -28.8 ps. Flat timing needs 23 ps more hold at FF, 52.9 ps at SS.
+     - serious
+     - Confirmed by the first build: sign-off's reading of the metal-ECO top was -13.8 ps on
+       ``cr_freeze[1]`` and flat timing -6.1 ps, after the crosstalk repair padded the input.
+       A step after each hold repair that pads these inputs (``flow/ptr_top/freeze_window.tcl``)
+       gives the capture registers their SLVT master and the input's cells LVT, slowest at SS
+       first, while hold at FF stays at 20 ps or more at the top, so that flat timing keeps
+       about 5 ps. No guard or budget was lowered. The hand-off top then reads +8.8 ps and
+       flat timing +15.0 ps of setup at SS, hold +6.8 and +3.6 ps at FF.
+     - ``make GRADE=1125 handoff-checks``, sign-off of ``ptr_top_1125`` and its ECO forms
+   * - G2
+     - The freeze registers' clock arrives 54 ps before the mean at SS, past the 44.4 ps port
+       register window, and the lock outputs are said to keep more than 250 ps, where clock to
+       output leaves about 206 ps.
+     - minor
+     - The 54 ps is a derated arrival from a timing report. Sign-off judges the port window
+       itself. The lock outputs' figure was measured (no lock output within 250 ps in the
+       timing session), so it stands.
+     - Sign-off clocks and port skew of ``ptr_top_1125``
+   * - G3
+     - The released closure took about 1.1 to 1.4 ps per point of SLVT share, so 30 to 40 ps
+       more would need 48 to 65% SLVT in the closed tile, past the 35% limit that its own
+       sign-off holds.
+     - serious
+     - Not confirmed by the build: synthesis at 889 ps and the flow's repair closed the tile
+       at +13.5 ps (the router's reading) with 30.9% SLVT, and sign-off read +18.5 ps. The
+       leakage ECO takes it to 16.3%.
+     - ``make GRADE=1125 vt-mix-tile``; sign-off of ``ptr_tile_1125``
+   * - G4
+     - The coefficient distribution takes about 265 ps of 859 ps. The plan holds.
+     - none
+     - None.
+     - Setup at SS of ``ptr_tile_1125``
+   * - G5
+     - The memory reads keep more than +180 ps even if the macros' SS delay were 1.5 times
+       their typical view. The plan lists no write class.
+     - none
+     - The write paths are hold-bound, as in the released grade, and their setup at SS is
+       timed by sign-off as an estimate.
+     - Sign-off of ``ptr_top_1125``, marked estimates
+   * - G6
+     - Under the crosstalk bound the lock hysteresis path would fall from +10.0 to about
+       -42 ps, and the plan lists it as pending before any attempt.
+     - serious
+     - The grade's metal-only change gives the path +132.5 ps at SS in its own timing check
+       (the released grade +135.1 ps at 941 ps). Its bound reading is taken by the crosstalk
+       run and listed only if negative.
+     - ``make GRADE=1125 crosstalk``, the tile's bound setup at SS
+   * - G7
+     - The memories' clock arrival (X3) holds in plain timing and is neither better nor
+       worse at 889 ps.
+     - none
+     - X3 stays open.
+     - Hold at FF of ``ptr_top_1125``
+   * - G8
+     - The tile's ports at 40% of 889 ps keep more than 170 ps on each side.
+     - none
+     - None.
+     - Flat timing at SS
+   * - G9
+     - The scan ports in func mode lose 33 ps of inside budget, so the flat coupled reading
+       of the tiles' chain ends would fall from +3.6 to about -29.4 ps.
+     - minor
+     - Taken by the crosstalk run of the grade and listed if negative.
+     - ``make GRADE=1125 crosstalk``, flat coupled setup at SS
+   * - G10
+     - The scan enable tree is timed in shift at 5 ns and does not change.
+     - none
+     - None.
+     - Shift-mode sign-off of both grades
+   * - G11
+     - IR drop at the scaled power is about 0.37% in the tile and 1.66% at the top.
+     - none
+     - None. The closed tile read 0.41% in sign-off at 889 ps.
+     - Sign-off IR drop of ``ptr_tile_1125`` and ``ptr_top_1125``
+   * - G12
+     - The fixed outline holds the area goals, but the grade starts above 60% utilization
+       and the plan gives no figure for the floorplan check.
+     - minor
+     - The grade starts at 62.9% in the released outline, against 60% with 2% tolerance.
+       The outline is kept, as the grade requires, and the miss is listed in
+       ``signoff/pending``.
+     - ``make GRADE=1125 check-tile-floorplan``
+   * - G13
+     - The SLVT freeze registers launch the freeze band path and a scan chain step, whose
+       hold the plan does not give.
+     - none
+     - Hold at FF of the hand-off top is +6.8 ps in func and shift mode with the swapped
+       registers.
+     - Hold at FF of ``ptr_top_1125_meco``, both modes
+   * - G14
+     - The skew limit and the history span are stated in time only at 941 ps.
+     - minor
+     - The specification gives them at 889 ps too: 54.2 ns and 3.64 us.
+     - Reading of the specification
+

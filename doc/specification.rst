@@ -321,7 +321,7 @@ slowest at every edge. Let the slowest buffer reach T words after edge n.
   level before and after each edge is the same. No word is lost while T+1+D ≤ 126.
 
 The skew limit is therefore D ≤ 125 - T words, which is 61 words (61 cycles of continuous
-traffic, 57 ns) at the reset threshold of 64. At D = 126 - T, the leading buffer reaches 127
+traffic, 57 ns at 941 ps and 54 ns at 889 ps) at the reset threshold of 64. At D = 126 - T, the leading buffer reaches 127
 words at the edge before the first read, and its word 127 is dropped at the first read. Its
 ``overflow`` bit and ``align_lost`` are set, its level stays at 126, and from that word on it
 is read one word ahead of the others. A threshold of 126 or 127 overflows at the start even
@@ -356,8 +356,8 @@ unchanged over the pair. REQUEST words must be at least two cycles apart, and on
 sooner is answered by a status word marked refused.
 
 Each history unit logs its four tiles' 32-bit history words into one 128-bit row at every
-decimation strobe, with D at least 2, and 256 rows cover 256·D cycles (4,096 cycles, 3.9 us, at
-the reset value of 16). On the single-port memory a read has priority so that its latency is
+decimation strobe, with D at least 2, and 256 rows cover 256·D cycles (4,096 cycles, 3.9 us at
+941 ps and 3.6 us at 889 ps, at the reset value of 16). On the single-port memory a read has priority so that its latency is
 fixed, and a log write that meets it waits one cycle in a holding register. Requests two cycles
 apart and D of at least 2 ensure that the held write always completes at the next edge.
 
@@ -933,11 +933,18 @@ window.
 
 Timed on the released database, SLVT freeze registers (13.7 ps of setup) bring the worst input
 to -29.2 ps, and strong SLVT input buffers in place of the weak ones to +4.3 ps or more on every
-input whose buffer was changed, while hold at FF stays at +15.6 ps or more. The grade therefore
-closes the freeze inputs with SLVT registers, strong input buffers and hold delay sized by the
-routed repair, and keeps the released grade's freeze clock tap (one level above the leaves) and
-its 30 ps input hold guard. The lock outputs are launched by registers at the same edge, whose
-early clock gives them more than 250 ps to spare.
+input whose buffer was changed, while hold at FF stays at +15.6 ps or more. The hold repairs
+keep their input guards (30 ps in the routed repair, 20 ps in the crosstalk repair), which pad
+these inputs again, so the window is recovered after each of them by threshold voltage
+rather than by delay. An LVT delay cell loses less delay at FF than it gains at SS against its
+RVT master, which narrows the ratio. The freeze window step
+(``flow/ptr_top/freeze_window.tcl``) runs after the routed hold repair and after the
+crosstalk repair. On each freeze input whose setup at SS is below 5 ps it gives the capture
+register its SLVT master and then the cells before it their LVT masters, slowest at SS first,
+and undoes any swap that takes hold at FF below 20 ps. The 20 ps floor keeps the 15 ps by which
+flat timing reads these inputs' hold below the top's own. The released grade's freeze clock tap
+(one level above the leaves) is kept. The lock outputs are launched by registers at the same
+edge, whose early clock gives them more than 250 ps to spare.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -969,6 +976,18 @@ Settings
 ~~~~~~~~
 
 The grade's flow settings differ from the released grade's only where a path asks for it, and
-each stands in the flow's configuration with its reason. The tile's outline is given as a die
-and core area equal to the released grade's, since 60% utilization of the grade's own cell
-area would give another outline.
+each stands in the flow's configuration with its reason.
+
+=====================================  =================================================================
+Setting                                Reason
+=====================================  =================================================================
+tile die and core area                 The released outline. 60% utilization of the grade's own cell
+                                       area would give another, so the grade starts at 62.9%.
+pin positions of both levels           The released positions, placed at the pin placement step, since
+                                       the placer would move them with the grade's own placement.
+freeze window step (top)               As above.
+routed hold margin 2 ps (top)          With none, sign-off read the closed top's hold at FF at -0.11 ps
+                                       on a deskew memory's write data.
+=====================================  =================================================================
+
+Everything else, margins and guards included, is the released grade's.
