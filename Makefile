@@ -417,7 +417,7 @@ grade-pins: $(HANDOFF)/ptr_tile/MANIFEST.txt $(HANDOFF)/ptr_top/MANIFEST.txt
 # the 1.125 GHz grade's early sign-off of both levels on their placed layouts
 .PHONY: ci-grade
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1125 early-tile early-top
+	$(MAKE) --no-print-directory GRADE=1125 early-tile views-tile early-top
 
 # pin positions of the released grade, which the 1.125 GHz grade places with its floorplan
 .PHONY: pin-files
