@@ -410,9 +410,9 @@ release:
 
 # The 1.125 GHz grade's hand-off abstracts must have the released grade's outline and pins.
 .PHONY: grade-pins
-grade-pins: $(HANDOFF)/ptr_tile/MANIFEST.txt $(HANDOFF)/ptr_top/MANIFEST.txt
-	python3 flow/scripts/compare_pins.py build/handoff/ptr_tile/ptr_tile.lef $(HANDOFF)/ptr_tile/ptr_tile.lef
-	python3 flow/scripts/compare_pins.py build/handoff/ptr_top/ptr_top.lef $(HANDOFF)/ptr_top/ptr_top.lef
+grade-pins: $(BUILD)/handoff/ptr_tile/MANIFEST.txt $(BUILD)/handoff/ptr_top/MANIFEST.txt
+	python3 flow/scripts/compare_pins.py build/handoff/ptr_tile/ptr_tile.lef $(BUILD)/handoff/ptr_tile/ptr_tile.lef
+	python3 flow/scripts/compare_pins.py build/handoff/ptr_top/ptr_top.lef $(BUILD)/handoff/ptr_top/ptr_top.lef
 
 # the 1.125 GHz grade's early sign-off of both levels on their placed layouts
 .PHONY: ci-grade
