@@ -73,7 +73,32 @@ release_1_5            7b91ec3  tile    DRC, 4 draws    n/a        n/a    n/a   
 release_1_5            7b91ec3  top     metal hand-off  +22.7      0      +2.8        0         0      SIGNOFF PASS
 release_1_5            7b91ec3  flat    bound reading   -117.8     n/a    -53.5       n/a       n/a    14 rows pending
 release_1_5            7b91ec3  both    release bars    n/a        n/a    n/a         n/a       n/a    6 of 6 PASS
+grade_paths            7b91ec3  tile    889 ps timing   -28.4      -2969  +10.5       n/a       n/a    release 1.5 closed
+grade_paths            7b91ec3  top     889 ps timing   -39.4      -239   +2.2        n/a       n/a    release 1.5 closed
+grade_1125             0c498ba  tile    routed          +14.7      0      +11.0       0         n/a    70 of 195 pins moved
+grade_1125             7c18c8f  tile    routed          +13.5      0      +9.1        0         n/a    SLVT 30.9%
+grade_1125             7c18c8f  tile    sign-off        +18.5      0      +8.2        0         0      power FAIL (941 ps)
+grade_1125             980dd78  top     routed          +3.9       0      +1.8        0         n/a    sign-off hold -0.11
+grade_1125             78daf49  top     metal hand-off  -13.8      n/a    +6.9        n/a       n/a    flat -6.1 ps
+grade_1125             5ac2613  top     metal hand-off  +8.8       n/a    +6.8        n/a       n/a    flat +15.0 / +3.6
+grade_1125             5ac2613  top     flat, closed    +10.0      n/a    -1.1        n/a       n/a    cr_freeze[1]
+grade_1125             6a2ded0  top     flat, closed    +10.0      n/a    +1.0        n/a       n/a    sign-off hold -0.12
+grade_1125             ccc0f22  top     sign-off        +4.0       0      +2.4        0         0      SIGNOFF PASS
+grade_1125             ccc0f22  top     flat, hand-off  +15.4      n/a    -0.7        n/a       n/a    cr_freeze[4]
+grade_1125             4b13a95  top     flat, hand-off  +16.8      n/a    +5.8        n/a       n/a    18 readings pending
+grade_1125             bcca89f  top     flat, hand-off  +22.6      n/a    -9.6        n/a       n/a    385 spares, not kept
+release_1_6            82238fd  tile    sign-off        +18.5      0      +8.2        0         0      1.125 GHz, PASS
+release_1_6            82238fd  top     sign-off        +4.0       0      +2.4        0         0      1.125 GHz, PASS
+release_1_6            82238fd  tile    ECO sign-off    +22.6      0      +6.9        0         0      1.125 GHz, PASS
+release_1_6            82238fd  top     ECO sign-off    +9.7       0      +6.0        0         0      1.125 GHz, PASS
+release_1_6            92e8111  tile    metal hand-off  +22.6      0      +6.9        0         0      1.125 GHz, PASS
+release_1_6            92e8111  top     metal hand-off  +9.7       0      +6.0        0         0      1.125 GHz, PASS
+release_1_6            82238fd  flat    hand-off        +16.8      n/a    +5.8        n/a       n/a    18 rows pending
+release_1_6            82238fd  both    1.0625 GHz      n/a        n/a    n/a         n/a       n/a    equal to 1.5
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
+
+The row with 385 spares ran on bcca89f with the released spare centres added, which the
+record of the grade describes and which was not kept.
 
 The top's first sign-off run (IR 2.92%) was made on the RTL of commit 67b7699, before the
 configuration bus of the tiles was narrowed; every later top row is on the RTL of 544c59e.

@@ -13,6 +13,48 @@ ptr_tile,setup_slack_ns,0.023764
 ptr_tile,synth_cells,18214
 ptr_tile,timed_endpoints,7618
 ptr_tile,wire_length_um,80003.9
+ptr_tile_1125,bench_angle_loop_cycles,12
+ptr_tile_1125,bench_symbols_per_cycle,16
+ptr_tile_1125,cell_area_um2,2823.04
+ptr_tile_1125,core_area_um2,4213.04
+ptr_tile_1125,die_area_um2,4495.97
+ptr_tile_1125,excepted_endpoints,0
+ptr_tile_1125,exceptions,2
+ptr_tile_1125,hold_slack_ns,0.008162
+ptr_tile_1125,period_ns,0.889
+ptr_tile_1125,power_mw,10.7452
+ptr_tile_1125,setup_slack_ns,0.01853
+ptr_tile_1125,synth_cells,19085
+ptr_tile_1125,timed_endpoints,7618
+ptr_tile_1125,wire_length_um,82623.1
+ptr_tile_1125_eco,bench_angle_loop_cycles,12
+ptr_tile_1125_eco,bench_symbols_per_cycle,16
+ptr_tile_1125_eco,cell_area_um2,2865.92
+ptr_tile_1125_eco,core_area_um2,4213.04
+ptr_tile_1125_eco,die_area_um2,4495.97
+ptr_tile_1125_eco,excepted_endpoints,0
+ptr_tile_1125_eco,exceptions,2
+ptr_tile_1125_eco,hold_slack_ns,0.006869
+ptr_tile_1125_eco,period_ns,0.889
+ptr_tile_1125_eco,power_mw,10.8698
+ptr_tile_1125_eco,setup_slack_ns,0.022585
+ptr_tile_1125_eco,synth_cells,19085
+ptr_tile_1125_eco,timed_endpoints,7618
+ptr_tile_1125_eco,wire_length_um,83677.4
+ptr_tile_1125_meco,bench_angle_loop_cycles,12
+ptr_tile_1125_meco,bench_symbols_per_cycle,16
+ptr_tile_1125_meco,cell_area_um2,2865.92
+ptr_tile_1125_meco,core_area_um2,4213.04
+ptr_tile_1125_meco,die_area_um2,4495.97
+ptr_tile_1125_meco,excepted_endpoints,0
+ptr_tile_1125_meco,exceptions,2
+ptr_tile_1125_meco,hold_slack_ns,0.006869
+ptr_tile_1125_meco,period_ns,0.889
+ptr_tile_1125_meco,power_mw,10.8705
+ptr_tile_1125_meco,setup_slack_ns,0.022585
+ptr_tile_1125_meco,synth_cells,19267
+ptr_tile_1125_meco,timed_endpoints,7618
+ptr_tile_1125_meco,wire_length_um,84243.1
 ptr_tile_eco,bench_angle_loop_cycles,12
 ptr_tile_eco,bench_symbols_per_cycle,16
 ptr_tile_eco,cell_area_um2,2759.79
@@ -55,6 +97,48 @@ ptr_top,setup_slack_ns,0.012678
 ptr_top,synth_cells,10232
 ptr_top,timed_endpoints,21102
 ptr_top,wire_length_um,449978
+ptr_top_1125,bench_angle_loop_cycles,12
+ptr_top_1125,bench_symbols_per_cycle,16
+ptr_top_1125,cell_area_um2,2604.13
+ptr_top_1125,core_area_um2,75651.6
+ptr_top_1125,die_area_um2,76913.3
+ptr_top_1125,excepted_endpoints,0
+ptr_top_1125,exceptions,2
+ptr_top_1125,hold_slack_ns,0.002434
+ptr_top_1125,period_ns,0.889
+ptr_top_1125,power_mw,195.179
+ptr_top_1125,setup_slack_ns,0.004008
+ptr_top_1125,synth_cells,10271
+ptr_top_1125,timed_endpoints,21102
+ptr_top_1125,wire_length_um,442133
+ptr_top_1125_eco,bench_angle_loop_cycles,12
+ptr_top_1125_eco,bench_symbols_per_cycle,16
+ptr_top_1125_eco,cell_area_um2,2635.57
+ptr_top_1125_eco,core_area_um2,75651.6
+ptr_top_1125_eco,die_area_um2,76913.3
+ptr_top_1125_eco,excepted_endpoints,0
+ptr_top_1125_eco,exceptions,2
+ptr_top_1125_eco,hold_slack_ns,0.006012
+ptr_top_1125_eco,period_ns,0.889
+ptr_top_1125_eco,power_mw,196.242
+ptr_top_1125_eco,setup_slack_ns,0.009679
+ptr_top_1125_eco,synth_cells,10271
+ptr_top_1125_eco,timed_endpoints,21102
+ptr_top_1125_eco,wire_length_um,442555
+ptr_top_1125_meco,bench_angle_loop_cycles,12
+ptr_top_1125_meco,bench_symbols_per_cycle,16
+ptr_top_1125_meco,cell_area_um2,2635.57
+ptr_top_1125_meco,core_area_um2,75651.6
+ptr_top_1125_meco,die_area_um2,76913.3
+ptr_top_1125_meco,excepted_endpoints,0
+ptr_top_1125_meco,exceptions,2
+ptr_top_1125_meco,hold_slack_ns,0.006012
+ptr_top_1125_meco,period_ns,0.889
+ptr_top_1125_meco,power_mw,196.248
+ptr_top_1125_meco,setup_slack_ns,0.009679
+ptr_top_1125_meco,synth_cells,10271
+ptr_top_1125_meco,timed_endpoints,21102
+ptr_top_1125_meco,wire_length_um,442555
 ptr_top_eco,bench_angle_loop_cycles,12
 ptr_top_eco,bench_symbols_per_cycle,16
 ptr_top_eco,cell_area_um2,2587.89
