@@ -871,3 +871,72 @@ Other items
      - Activity comes from the workload run without cell delays, so glitch power is left out.
    * - Clock-domain crossings
      - The block has one clock. The shift mode was not searched.
+
+1.125 GHz grade
+---------------
+
+The block also comes in a 1.125 GHz grade (889 ps) from the same RTL, built with
+``GRADE=1125``. Everything above describes the released 1.0625 GHz grade. The faster grade has
+the same outlines, pin names, pin shapes and supply pins at both levels, so the chip's
+floorplan takes either grade without change: ``flow/scripts/compare_pins.py`` finds no
+difference between the two grades' abstracts of either level (``make grade-pins``). Its
+hand-off views are written to ``build/grade_1125/handoff/ptr_tile/`` and
+``build/grade_1125/handoff/ptr_top/`` with the same file names and manifests, and are judged by
+the sign-off configurations ``ptr_tile_1125``, ``ptr_top_1125`` and their ``_eco`` and
+``_meco`` forms. The GDS, netlists, timing views and parasitics differ from the released
+grade's, and the two grades' views must not be mixed: a 1.125 GHz top holds 1.125 GHz tiles.
+Figures marked ``release_1_6`` come from the release build of the grade, and the released
+grade's columns from ``release_1_5``.
+
+What differs
+~~~~~~~~~~~~
+
+=====================================  ====================  ====================
+Item                                   1.0625 GHz            1.125 GHz
+=====================================  ====================  ====================
+``clk`` period, func                   941 ps                889 ps
+``in_*`` input delay                   425 ps                400 ps
+``out_*`` output delay                 515 ps                489 ps
+``cr_freeze``, ``cr_lock``             612 ps, 299 inside    612 ps, 247 inside
+other ports                            375 ps                356 ps
+tile ports                             376 ps (40%)          356 ps (40%)
+IR-drop macro power, 1R1W / SP         3 / 5 mW              3.2 / 5.3 mW
+SLVT / RVT, tile hand-off              14.6 / 67.5%          16.3 / 66.9%
+SLVT / RVT, top hand-off               0.0 / 97.4%           0.1 / 97.3%
+top registers, mean late clock at SS   381.1 ps              421.6 ps
+=====================================  ====================  ====================
+
+Scan shift, its 5 ns period and its budgets are the same in both grades. The freeze registers
+of the 1.125 GHz top may be SLVT, and the cells between each ``cr_freeze`` pin and its register
+may be LVT, which gives those inputs the window that their 247 ps leaves (the specification's
+section Speed grades). The clock arrivals are from each grade's clock report of the hand-off
+top (``build/grade_1125/handoff/checks/clock.rpt``), which reads the tiles' views.
+
+Port readings
+~~~~~~~~~~~~~
+
+Worst plain setup at SS and hold at FF of each port group in func mode, from the crosstalk
+sessions on each grade's hand-off (``make crosstalk``), in ps:
+
+==============  ======  ==========================  ==========================
+Ports           Level   1.0625 GHz, setup / hold    1.125 GHz, setup / hold
+==============  ======  ==========================  ==========================
+``in_data``     top     +135.5 / +24.8              +93.0 / +36.2
+``in_valid``    top     +163.2 / +30.0              +104.7 / +47.0
+``in_type``     top     +205.7 / +32.6              +106.4 / +62.4
+``out_data``    top     +95.4 / +20.8               +59.2 / +30.7
+``out_valid``   top     +127.1 / +33.2              +105.2 / +46.4
+``out_type``    top     +143.9 / +55.5              +112.5 / +66.2
+``cr_freeze``   top     +22.7 / +19.7               +9.6 / +19.8
+``cr_lock``     top     +84.4 / +31.7               +43.0 / +38.8
+``rst_n``       top     +183.5 / +52.2              +194.3 / +44.1
+``in_data``     tile    +315.1 / +16.6              +318.4 / +9.2
+``out_data``    tile    +241.6 / +56.5              +219.8 / +49.3
+``freeze``      tile    +319.3 / +32.6              +316.7 / +17.8
+``hist_data``   tile    +246.4 / +61.0              +265.1 / +60.0
+==============  ======  ==========================  ==========================
+
+The conditions of section Port budgets hold for the faster grade with its own delays. The
+freeze inputs keep the least setup in both grades. Under the router's crosstalk estimate the
+1.125 GHz top reads -35.1 ps on them and -37.6 ps on ``out_data``, and the readings that stay
+negative are listed in ``signoff/pending`` under keys with ``1125`` in them.
