@@ -33,7 +33,8 @@ margin and a 30 ps input guard in the crosstalk repair. The released grade's han
 to release 1.5's in every file.
 
 The grade's six configurations pass their whole sign-off from a clean clone. Sign-off's release
-bars were not run in this release, on either grade.
+bars passed on its closed tile and top and were not run on the other four or on the released
+grade.
 Its tile uses 30.9% SLVT closed and 16.3% after the leakage ECO, its top 0.2% and 0.1%.
 Eighteen crosstalk readings of the grade stay open in ``signoff/pending``, with its top's spare
 count (371 against 385) and its tile's starting utilization (62.9%).

@@ -122,6 +122,9 @@ Open
 * The grade's top has 371 spares in 53 clusters against the released 385 in 55, and its tile
   starts at 62.9% utilization in the released outline (both in ``signoff/pending``).
 * Eighteen crosstalk readings of the grade and fourteen of the released grade are pending.
-* Sign-off's release bars (``make release``) were not run in this release, on either grade.
-  ``runs/signoff.csv`` holds the grade's figures from its whole runs, against which they
-  would be compared.
+* Sign-off's release bars: ``make GRADE=1125 release-grade`` started in the same clone after
+  the whole runs, and its first two runs passed (``SIGNOFF PASS ptr_tile_1125: 28 passed``,
+  ``SIGNOFF PASS ptr_top_1125: 30 passed``, record 16 of 16 items in the tile's). The run of
+  ``ptr_tile_1125_eco`` was stopped when it had started, so the release bars of the grade's
+  ECO and metal-ECO configurations were not judged. The released grade's six were not run
+  again in this release.

@@ -18,7 +18,7 @@ views and are estimates.
 
 | target | limit | 1.0625 GHz grade (release 1.5) | 1.125 GHz grade |
 | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS in all six configurations | SIGNOFF PASS in all six, whole run and release bars | SIGNOFF PASS in the whole run of all six; release bars not run |
+| sign-off | SIGNOFF PASS in all six configurations | SIGNOFF PASS in all six, whole run and release bars | SIGNOFF PASS in the whole run of all six; release bars passed on the closed tile and top, not run on the other four |
 | setup / hold, tile, func | not negative | +27.1 / +6.8 ps | +22.6 / +6.9 ps |
 | setup / hold, tile, shift | not negative | +1,670.5 / +6.8 ps | +1,764.7 / +6.9 ps |
 | setup / hold, top, func | not negative | +22.7 / +2.8 ps | +9.7 / +6.0 ps |
@@ -59,7 +59,7 @@ integration notes' reading of release 1.2, and every later release has the same 
 
 Release 1.5 is signed off. Release 1.6 adds the 1.125 GHz grade, whose six configurations pass
 their whole sign-off and whose project checks pass, from a clean clone. Sign-off's release
-bars were not run on them. Closed in release 1.5 are the specification, interface, review
+bars passed on its closed tile and top and were not run on the other four. Closed in release 1.5 are the specification, interface, review
 table and reference model, the RTL of both levels (frozen at commit 544c59e) with its testbench, coverage
 and mutants, both levels from RTL to GDS with spare cells, the leakage-recovery ECO with its
 crosstalk repair, the lock hysteresis as a metal-only ECO on the tile's spares, and the
@@ -86,9 +86,9 @@ Open:
   top and flat, bound hold at FF -43.8 ps flat, estimate setup at SS -37.6 ps at the top on
   `out_data`), 371 top spares in 53 clusters against the released 385 in 55, and a tile that
   starts at 62.9% utilization in the released outline, all in `signoff/pending`.
-  Sign-off's release bars were run on neither grade in release 1.6: the faster grade's whole
-  runs passed, and the released grade's hand-off equals release 1.5's, whose release bars
-  passed.
+  Sign-off's release bars in release 1.6 passed on the faster grade's closed tile and top and
+  were not run on its ECO and metal-ECO configurations, nor on the released grade, whose
+  hand-off equals release 1.5's, whose release bars passed.
 
 ## Build and test
 
