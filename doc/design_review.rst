@@ -93,8 +93,8 @@ First review
        then in the tiles had entered 13 to 111 cycles earlier depending on buffer levels, so
        the model could not place the change.
      - minor
-     - Tile writes are tagged with the buffer's write pointer and reach the tile with the
-       first sample that entered after the word.
+     - Tile writes are tagged with the buffer's write pointer and reach the tile no later
+       than the first sample that entered after the word.
      - ``+test=config`` under unequal buffer levels
    * - R9
      - A register at the tile's ``scan_en`` pin would carry chain data into the SE pins in
@@ -102,9 +102,12 @@ First review
        shift hold goes unrepaired.
      - minor
      - ``clk``, ``scan_en`` and the chain ends are exempt from the pin-register rule.
-       ``scan_en`` is a buffered tree timed in shift, left free in the flow and held by case
-       analysis in sign-off.
-     - Shift-mode hold at FF in sign-off, and the scan shift simulation through every chain
+       ``scan_en`` is a buffered tree, left free in the flow's functional constraints and held
+       constant by case analysis in both sign-off modes.
+     - The ``scan_en`` tree by the flow and by flat timing of the hand-off in the flow's mode,
+       the shift paths by shift-mode hold at FF in sign-off, and every chain by the scan shift
+       simulation. The tree's reading under the crosstalk bound, -50.9 ps of hold at FF
+       (case X4 of section Hold and crosstalk), is an open miss.
    * - R10
      - The time left inside the top for ``in_*`` and ``out_*`` was given as 516 and 426 ps,
        which ignores the 30 ps setup uncertainty.
@@ -732,10 +735,13 @@ and sign-off runs of release 1.6.
      - Taken by the crosstalk run of the grade and listed if negative.
      - ``make GRADE=1125 crosstalk``, flat coupled setup at SS
    * - G10
-     - The scan enable tree is timed in shift at 5 ns and does not change.
+     - Sign-off holds the scan enable tree constant in both modes. The flow times it, at the
+       top over four cycles of the grade's period and in the tile over one.
      - none
-     - None.
-     - Shift-mode sign-off of both grades
+     - None. Its reading under the crosstalk bound in the released grade, -50.9 ps of hold
+       at FF (case X4 of section Hold and crosstalk), is an open miss.
+     - Flat timing of the hand-off in the flow's mode at SS and FF, both grades
+       (``make handoff-checks``)
    * - G11
      - IR drop at the scaled power is about 0.37% in the tile and 1.66% at the top.
      - none

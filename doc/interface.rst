@@ -299,17 +299,19 @@ Pending configuration queue
 ---------------------------
 
 A CONFIG word for tile k sampled at edge e enters the queue at edge e+1 with the tag
-``wr_ptr[k]`` after edge e, so that it reaches the tile together with the first sample of
+``wr_ptr[k]`` after edge e, so that it reaches the tile no later than the first sample of
 subcarrier k that entered after the word. If the queue holds 8 entries after edge e, the word
 is refused and answered by a STATUS word with refused set. A tile write to an address above
-0xF is ignored at the top, with no entry and no response, because the tile bus has four
-address bits. A write to addresses 0x5 to 0xF takes an entry, is issued like any other and
-changes no register.
+0xF is ignored at the top, whatever the queue holds, with no entry and no response, because
+the tile bus has four address bits. A write to addresses 0x5 to 0xF takes an entry, is issued
+like any other and changes no register.
 
 At edge x, an entry is eligible when its tile is disabled or its tag equals ``rd_ptr``,
 both after edge x-1. The oldest eligible entry is issued at edge x and removed. If more than
 one entry was eligible, the read pauses at edge x (a tag pause). An entry issued at edge x
-reaches the tile's cfg pins at edge x+3, together with the slot read at edge x, if any.
+reaches the tile's cfg pins at edge x+3, together with the slot read at edge x, if any. If no
+slot is read at edge x, for example because buffer k is empty, the entry reaches the tile
+ahead of the first sample that entered after its word.
 
 Responses
 ---------
@@ -395,18 +397,22 @@ a pin register would reach the tile's logic one edge after its reset ended.
 
 Let e_r be the first edge with ``rst_n`` high after a reset. Input words and ``cr_freeze``
 sampled at edges up to e_r+2 are ignored, and the first word accepted is the one at edge
-e_r+3. From the fourth edge after ``rst_n`` is first sampled low until data arrives,
-``out_valid`` and ``out_type`` are 0 and ``cr_lock`` is 0. At that fourth edge a slot of
-``out_data`` can still take the rotated sample or response word that was due there, and from
-the next edge on it holds. A word sampled at edge e gets its
-response only if ``rst_n`` is high at every edge from e-3 to e+8, and a reset empties the
+e_r+3. From the fourth edge after ``rst_n`` is first sampled low, ``out_valid`` and
+``out_type`` are 0 until data arrives, and ``cr_lock[k]`` is 0 until tile k's lock state is
+set (see Freeze and lock). At that fourth edge a slot of ``out_data`` can still take the
+rotated sample or response word that was due there, and from the next edge on it holds. A
+word sampled at edge e gets its response only if ``rst_n`` is high at every edge from e-3 to e+8, and a reset empties the
 pending queue. No log write is made to a history memory at an edge where its history unit
 is in reset, and a write held for a read is dropped. The row then keeps its earlier content.
 There is a single clock domain, so a reset always covers the whole block.
 
 At the tile, a register is in reset at edge x when the tile's ``rst_n`` pin was low at edge
-x-2, and the minimum is again 2 edges. If r is the first edge with the pin high, the first
-transfer that the tile accepts on ``in_*``, ``cfg_*`` or ``freeze`` is captured at edge r+1.
+x-2, and the minimum is again 2 edges. At an edge at which the tile is in reset, ``lock`` and
+``hist_data`` are 0. If r is the first edge with the pin high, the first transfer that the tile
+accepts on ``cfg_*`` or ``freeze`` is captured at edge r+1, and the first sample on ``in_*``
+must be captured at edge r+3 or later. The trig stages are not reset, and a sample captured at
+edge t is rotated, and its update formed, with the angles after edge t-3, which for an earlier
+sample can be those from before the reset, unknown after power-up.
 
 A reset sets every register of both levels to the value in the register maps above. The
 angles and the negation bit go to 0, the error filter to its full value (error magnitude
@@ -490,8 +496,10 @@ Concurrent requests
      - The later one is refused and answered by a STATUS word with refused set and bit 11
        at 0. A word two cycles after the last accepted one is accepted.
    * - Tile write while the tile adapts
-     - The write reaches the tile with the first sample that entered after the word, and
-       the tile's cycle rules apply from there (see Timing).
+     - The write reaches the tile no later than the first sample that entered after the
+       word, and the tile's cycle rules apply from there (see Timing). If buffer k is empty
+       when the tag comes due, or the read pauses at the edge at which the write is issued,
+       the write reaches the tile ahead of that sample.
    * - Several pending writes with one tag
      - Issued oldest first, one an edge. The read pauses while more than one is eligible,
        so all of them reach the tile no later than the tagged sample. The last write to an
@@ -510,7 +518,8 @@ Concurrent requests
      - Every input code is defined. Output code 3 is never sent.
    * - Unmapped address or target
      - Ignored. A tile write to addresses 0x5 to 0xF still takes a queue entry. Tile
-       addresses above 0xF and targets 9 to 15 take none and get no response.
+       addresses above 0xF and targets 9 to 15 take none and get no response, whatever the
+       queue holds.
    * - THETA or PHI write at the edge of an angle update
      - The write wins and the whole update of that edge is dropped.
    * - MARKER for an aligned or disabled subcarrier

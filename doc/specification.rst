@@ -23,7 +23,7 @@ tile level, hardened 8 times           ``ptr_tile``, instances ``u_tile_0`` to `
 clock, both levels                     ``clk``
 reset, both levels                     ``rst_n``, active low, synchronous
 modes                                  ``func`` (``clk`` at 941 ps), ``shift`` (``clk`` at 5 ns, ``scan_en`` at 1)
-sizing parameter                       ``GRAD_LANES`` of ``ptr_tile``, 1 or 2, never overridden by the top
+sizing parameter                       ``GRAD_LANES`` of ``ptr_tile``, 1 or 2, default 2, which the top's tiles use
 =====================================  ==============================================================
 
 Tile k serves subcarrier k.
@@ -205,6 +205,12 @@ minimum. U is unitary, so S0 is invariant, and every sample has S1² + S2² + S3
 E[S2² + S3²] = E[S0²] - E[S1²]. An update that subtracted the gradient would ascend E[S1²],
 towards an equal mix of the two signals.
 
+The reset angles are a stationary point of the loop for a noise-free circular constellation
+through a channel whose phase is ±π/2 from φ, and the loop can stay at them. The φ gradient is
+0 at θ = 0, since it carries sin θ cos θ, and the θ gradient averages 0 (for QPSK, S1·S2 is 0
+in every sample). Noise of a few LSB moves the loop off them, and so does a THETA write of 8
+codes for QPSK at an amplitude of 30 or more.
+
 Angle update
 ~~~~~~~~~~~~
 
@@ -338,14 +344,15 @@ subcarrier's words leave T+11 cycles after they are sampled, 75 cycles at the re
 Pending configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
-A configuration write to a tile must reach it together with the first sample of its subcarrier
+A configuration write to a tile must reach it no later than the first sample of its subcarrier
 that entered after the write, whatever the buffer levels. The decoder therefore tags the write
 with that buffer's write pointer, holds it in a queue of 8 entries in arrival order, and issues
-it when the read pointer reaches the tag. The read pauses while more than one entry is
-eligible, so a burst of writes with one tag reaches the tile no later than the tagged sample. A
-write that finds the queue full is refused and answered by a status word. A resynchronization
-sets every tag to 0, so pending writes reach their tiles no later than the first sample of the
-new streams.
+it when the read pointer reaches the tag. If no read happens at the edge at which the write is
+issued, as when the buffer is empty as the tag comes due, the write reaches the tile ahead of
+that sample. The read pauses while more than one entry is eligible, so a burst of writes with
+one tag reaches the tile no later than the tagged sample. A write that finds the queue full is
+refused and answered by a status word. A resynchronization sets every tag to 0, so pending
+writes reach their tiles no later than the first sample of the new streams.
 
 Responses and history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,9 +420,11 @@ Every flip-flop is a scan flop. The block has 37 chains, each on its own ``scan_
 and five for the top's own logic (about 900 flops each). No chain is longer than about 1,000
 flops, which is 5 us of shift at 200 MHz. ``clk``, ``scan_en`` and the chain ends are exempt
 from the tile's pin-register rule. ``scan_en`` reaches every SE pin and every clock gate's test
-enable through a buffer tree and is timed in shift mode. The flow leaves ``scan_en`` free, so
-that shift paths get hold repair, and the sign-off modes hold it by case analysis. A scan shift
-simulation flushes every chain.
+enable through a buffer tree. The flow's functional constraints leave ``scan_en`` free, so that
+shift paths get hold repair, and sign-off holds it constant by case analysis in both modes (at
+1 in shift and 0 in func). The tree is therefore timed only by the flow and by the hand-off's
+flat timing in the flow's mode (Chimango-PTR integration notes, section Changing scan_en). A
+scan shift simulation flushes every chain.
 
 Clock gates (``ptr_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) stop the
 sample pipeline when a slot is not valid, the gradient output and angle registers when frozen
@@ -933,18 +942,21 @@ window.
 
 Timed on the released database, SLVT freeze registers (13.7 ps of setup) bring the worst input
 to -29.2 ps, and strong SLVT input buffers in place of the weak ones to +4.3 ps or more on every
-input whose buffer was changed, while hold at FF stays at +15.6 ps or more. The hold repairs
-keep their input guards (30 ps in the routed repair, 20 ps in the crosstalk repair), which pad
-these inputs again, so the window is recovered after each of them by threshold voltage
-rather than by delay. An LVT delay cell loses less delay at FF than it gains at SS against its
-RVT master, which narrows the ratio. The freeze window step
-(``flow/ptr_top/freeze_window.tcl``) runs after the routed hold repair and after the
-crosstalk repair. On each freeze input whose setup at SS is below 5 ps it gives the capture
-register its SLVT master and then the cells before it their LVT masters, slowest at SS first,
-and undoes any swap that takes hold at FF below 20 ps. The 20 ps floor keeps the 15 ps by which
-flat timing reads these inputs' hold below the top's own. The released grade's freeze clock tap
-(one level above the leaves) is kept. The lock outputs are launched by registers at the same
-edge, whose early clock gives them more than 250 ps to spare.
+input whose buffer was changed, while hold at FF stays at +15.6 ps or more. At this grade both
+hold repairs guard these inputs by 30 ps (the routed repair as in the released grade, the
+crosstalk repair against the released grade's 20 ps) and pad them again, so the window is
+recovered after each of them by threshold voltage rather than by delay. An LVT delay cell loses
+less delay at FF than it gains at SS against its RVT master, which narrows the ratio. The
+freeze window step (``flow/ptr_top/freeze_window.tcl``) runs after the routed hold repair and
+after the crosstalk repair. On each freeze input whose setup at SS is below 5 ps it gives the
+capture register its SLVT master and then the cells before it their LVT masters, slowest at SS
+first. It undoes any swap that takes the input's hold at FF below 20 ps, and a register swap
+that takes the paths that the register launches below 5 ps of hold. The 20 ps floor keeps the 15 ps by which flat timing
+reads these inputs' hold below the top's own. Ahead of the routed hold repair the step also
+runs with a setup floor of 40 ps and no hold floor, to leave room for that repair's padding.
+The released grade's freeze clock tap (one level above the leaves) is kept. The lock outputs
+are launched by registers at the same edge, whose early clock gives them more than 250 ps to
+spare.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -986,8 +998,12 @@ tile die and core area                 The released outline. 60% utilization of 
 pin positions of both levels           The released positions, placed at the pin placement step, since
                                        the placer would move them with the grade's own placement.
 freeze window step (top)               As above.
-routed hold margin 2 ps (top)          With none, sign-off read the closed top's hold at FF at -0.11 ps
-                                       on a deskew memory's write data.
+routed hold margin 4 ps (top)          With no margin, as in the released grade, sign-off read the
+                                       closed top's hold at FF at -0.11 ps on a deskew memory's write
+                                       data, and with 2 ps at -0.12 ps.
+crosstalk input guard 30 ps (top)      With the released grade's 20 ps, flat hold at FF read -0.7 ps on
+                                       ``cr_freeze[4]``. The freeze window step takes back the setup
+                                       that the padding costs.
 =====================================  =================================================================
 
 Everything else, margins and guards included, is the released grade's.
