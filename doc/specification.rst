@@ -117,7 +117,16 @@ step                                   20-bit signed, 2^-8 code
 error filter ``err_acc``               12-bit unsigned, error magnitude in bits 11:4
 =====================================  =========================================================
 
-The θ code is ``theta_acc >>> 8`` (-1024 to 1024) and the φ code is ``phi_acc[19:8]``.
+The θ code is rnd_sat(``theta_acc``, 8, 12), -1024 to 1024. The φ code is ``phi_acc`` / 2^8
+rounded to nearest with ties up, modulo 4096 because φ wraps: (``phi_acc`` + 128)[19:8], so
+that 4095.5 codes and more round to code 0. Both codes feed the trig unit and the history
+register.
+
+The frozen RTL, model and testbench cases (section Patched design) drop the fraction in five
+places instead: the θ code ``theta_acc >>> 8``, the φ code ``phi_acc[19:8]``, the error sample
+min(255, abs(S1) >> 7), the error filter's decay ``err_acc >> 4`` and the error magnitude
+``err_acc[11:4]``. The closed and leakage-ECO layouts are built from them. The patched design
+rounds in all five, as this section and section Error and lock give.
 
 Trig unit
 ~~~~~~~~~
@@ -242,22 +251,25 @@ Error and lock
 ~~~~~~~~~~~~~~
 
 The error is taken from S1 of lane 0, also during a freeze. At stage 9, for a valid lane-0
-sample, e = min(255, abs(S1) >> 7) and ``err_acc`` becomes ``err_acc`` - (``err_acc`` >> 4) +
-e. Reset sets ``err_acc`` to 4080 (error magnitude 255). The error magnitude is
-``err_acc[11:4]``. At every edge the lock state is set to 1 if the error magnitude is at most
-the lock threshold and to 0 otherwise, and the ``lock`` port shows it one edge later. The
-history register shows {error magnitude, φ code, θ code} at every edge.
+sample, the error sample is e = min(255, (abs(S1) + 64) >> 7), abs(S1) / 2^7 rounded to
+nearest with ties up and saturated to 8 bits, and ``err_acc`` becomes ``err_acc`` - d + e with
+the decay d = (``err_acc`` + 8) >> 4, ``err_acc`` / 16 rounded the same way. The error
+magnitude is d. Reset sets ``err_acc`` to 4080 (error magnitude 255). ``err_acc`` stays within
+0 to 4087, so d is at most 255 and needs no saturation, and for a constant e it settles where
+d = e, within 16e - 8 to 16e + 7. The history register shows {error magnitude, φ code, θ code}
+at every edge.
 
-Release 1.3 changes the lock state by a metal-only ECO (section Metal-only changes). At every
-edge, while the lock state is 0, it becomes 1 when the error magnitude is at most the lock
-threshold T. While it is 1, it stays 1 when the error magnitude is at most T + 16, and becomes
-0 otherwise. Where T + 16 exceeds 255, the bound is 255. The error magnitude is never above
-255, so for T of 239 or more the lock state, once set, stays set until reset. Reset still
-clears it, and the ``lock`` port still shows it one edge later. No register, port or
-configuration field is added. The leaky average sits near T while a channel settles, and
-without the hysteresis the lock toggles on single samples, which carrier recovery would read as
-losses of lock. The frozen RTL, model and testbench keep the rule above, and the ECO's patch
-carries the new one.
+At every edge, while the lock state is 0, it becomes 1 when the error magnitude is at most the
+lock threshold T. While it is 1, it stays 1 when the error magnitude is at most T + 16, and
+becomes 0 otherwise. Where T + 16 exceeds 255, the bound is 255. The error magnitude is never
+above 255, so for T of 239 or more the lock state, once set, stays set until reset. Reset
+clears it, and the ``lock`` port shows it one edge later. The leaky average sits near T while
+a channel settles, and without the hysteresis the lock toggles on single samples, which
+carrier recovery would read as losses of lock.
+
+The frozen RTL, model and testbench cases set the lock state to 1 exactly when the error
+magnitude is at most T, with no hysteresis, and truncate as section Number formats and
+rounding lists. The patches of section Patched design carry the hysteresis and the rounding.
 
 Top
 ---
@@ -801,34 +813,25 @@ that uses a spare flop leaves that register off the chains, which the change's r
 state. The spares are named ``spare_NN_MASTER_K``, with the tie cell ``spare_NN_tie`` and its
 net ``spare_NN_low``, where NN is the cluster.
 
-Metal-only changes
-------------------
+Patched design
+--------------
 
-A metal-only change is an ECO on the level's leakage-ECO database that keeps the base layers:
-the same cells in the same places, fill included. It runs as a scripted stage of make.
+The RTL, model, testbench and cases frozen for the closed layouts stay as they are. The
+changes made since are patches applied in order to a copy of them: the lock hysteresis
+(``eco/lock_hysteresis.patch``, section Error and lock) and rounding to nearest in the angle
+codes and the error path (``eco/rounding.patch``, sections Number formats and rounding, and
+Error and lock). Both change only the tile. The copy's cases are generated again from its
+patched model, and its testbench adds the runs ``hysteresis`` and ``rounding``.
 
-#. The patched RTL is synthesized with the level's own synthesis settings.
-#. The changed cone is found by comparing the patched netlist with the base layout's netlist.
-   Registers and ports match by name, and the registers whose next state differs are the
-   changed ones. The cone is the patched netlist's fan-in of those registers back to register
-   outputs and ports, cut wherever a node equals a net that the layout already has, so that
-   existing logic is reused.
-#. The cone is synthesized onto the spare masters alone.
-#. Each gate is bound to the nearest free spare of its master, within the level's binding
-   reach (x plus y) of the pins that it joins: 26 um in the tile, two pitches, and 45 um at
-   the top, its placement reach. Where a master runs short, that master is barred and the
-   cone is mapped again, and the stage stops with an error only when no mapping fits.
-#. The bound spares' inputs are taken off their tie net and joined to the cone's nets, and the
-   changed registers' data pins move to the cone's outputs. Only the changed nets are routed,
-   with double spacing on M2 to M6, because x1 spares drive them over up to two pitches and
-   their coupling would otherwise set the path (section Crosstalk). Every other net is held,
-   and no cell is added, moved or removed, so the old logic stays in place with an open
-   output.
+The patched tile is built by the whole tile flow from the copy, in the released outline, rows
+and pin places, and brought to its Vt mix by the leakage-recovery ECO, in both grades. Its
+abstract must equal the frozen tile's. The top's RTL does not change, so its closed layout
+stays, and its leakage-recovery ECO runs again on that layout with the patched tile's views,
+so that the repairs answer the tiles that it holds. The patched closed tile, the patched ECO
+tile and the patched ECO top have sign-off configurations of their own with the same limits,
+and the hand-off views come from the two patched ECO databases.
 
-The metal-ECO databases have sign-off configurations of their own with the same limits, whose
-frozen table holds the base layers, pins, pin order, outline and ports, and, at the top, whose
-layout does not change, the netlist too. Equivalence is proved against the patched RTL's
-netlist. The hand-off views come from the metal-ECO databases.
+The spare cells stay in both levels for later changes in metal alone (section Spare cells).
 
 Macro views
 -----------
