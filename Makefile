@@ -17,7 +17,18 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter-out 1062,$(GRADE)),_$(GRADE))
-BUILD := build$(if $(GRADE_SUFFIX),/grade_$(GRADE))
+GRADE_BUILD := build$(if $(GRADE_SUFFIX),/grade_$(GRADE))
+
+# source
+# SOURCE=frozen builds the frozen RTL. SOURCE=patched builds the tile from the patched copy
+# (flow/patched/source.mk) in a folder of its own, which make signoff does through the
+# targets of flow/patched/patched.mk.
+SOURCE ?= frozen
+ifeq ($(filter $(SOURCE),frozen patched),)
+$(error SOURCE must be frozen or patched)
+endif
+SOURCE_ROOT := $(if $(filter patched,$(SOURCE)),build/patched/source/)
+BUILD := $(GRADE_BUILD)$(if $(filter patched,$(SOURCE)),/patched)
 
 include tools/tools.mk
 
@@ -83,19 +94,19 @@ FORCE:
 TILE := $(BUILD)/ptr_tile
 TILE_STAMPS := $(TILE)/stamps
 TILE_TOP := ptr_tile
-TILE_RTL := rtl/common/ptr_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_RTL := $(addprefix $(SOURCE_ROOT),rtl/common/ptr_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := $(CONSTRAINTS)/ptr_tile_func.sdc
 TILE_SDC_MODES := $(CONSTRAINTS)/ptr_tile_func.sdc $(CONSTRAINTS)/ptr_tile_shift.sdc
 TILE_VT := LVT RVT SLVT
 TILE_SLOW_LIBS := $(call asap7_libs,SS,$(TILE_VT))
-TILE_CONFIG := flow/ptr_tile/config.mk
+TILE_CONFIG := flow/ptr_tile/$(if $(filter patched,$(SOURCE)),patched.mk,config.mk)
 TILE_NETLIST := $(TILE)/synth/ptr_tile.v
 TILE_ORFS := $(abspath $(TILE))/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/ptr_tile/base
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_ORFS) GRADE=$(GRADE) \
 	TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
 	DONT_USE_CELLS='$(DONT_USE)'
-TILE_FLOW_INPUTS := $(TILE_CONFIG) $(TILE_SDC)
+TILE_FLOW_INPUTS := $(TILE_CONFIG) $(if $(filter patched,$(SOURCE)),flow/ptr_tile/config.mk) $(TILE_SDC)
 
 # $(call tile_views,stage,flow database,flow constraints,more settings): saves a stage's database, constraints, DEF and netlist
 define tile_views
@@ -369,18 +380,19 @@ signoff-tile: scan-sim-tile vt-mix-tile views-tile
 SIGNOFF_RECORD ?=
 
 # sign-off of every level
-# Rebuilds each level from its sources to GDS, runs the project's own checks (four-state
-# simulation, scan shift, Vt mix, flat timing) and the whole sign-off, tile before top,
-# because the top's levels check needs the tile's own passing run. Then the leakage ECO of
-# both levels and its sign-off in the same order, the metal-only ECO on it, the hand-off
-# from the metal-ECO databases with the same checks on it, the metal ECO's sign-off, and
-# the hand-off's timing against that sign-off.
+# Rebuilds each level of the frozen design from its sources to GDS, runs the project's own
+# checks (four-state simulation, scan shift, Vt mix, flat timing) and the whole sign-off,
+# tile before top, because the top's levels check needs the tile's own passing run. Then the
+# leakage ECO of both levels and its sign-off in the same order. Then the patched design:
+# the tile's flow from the patched copy and its leakage ECO, the top's leakage ECO again with
+# that tile, their hand-off with the same checks on it, their sign-off, and the hand-off's
+# timing against that sign-off.
 # make signoff-grade does this for the grade that GRADE names, and make signoff for both
 # grades, the released one first, whose hand-off the other's pins are compared with. The
 # four-state simulation runs on the RTL and so only once.
 .PHONY: signoff signoff-grade
 signoff-grade: $(if $(GRADE_SUFFIX),,four-state) signoff-tile signoff-top signoff-eco handoff handoff-checks \
-	signoff-meco handoff-agreement crosstalk $(if $(GRADE_SUFFIX),grade-pins)
+	signoff-patched handoff-agreement crosstalk $(if $(GRADE_SUFFIX),grade-pins)
 
 # $(call each_grade,target): the target in every grade, one after the other
 define each_grade
@@ -392,10 +404,10 @@ signoff:
 	$(call each_grade,signoff-grade)
 
 # release
-# The release bars of sign-off on the six configurations of each grade, tile before top,
+# The release bars of sign-off on the seven configurations of each grade, tile before top,
 # after make signoff has built and judged them (make release-grade for the grade that
 # GRADE names).
-RELEASE_CONFIGS := $(foreach config,ptr_tile ptr_top ptr_tile_eco ptr_top_eco ptr_tile_meco ptr_top_meco,$(subst ptr_tile,ptr_tile$(GRADE_SUFFIX),$(subst ptr_top,ptr_top$(GRADE_SUFFIX),$(config))))
+RELEASE_CONFIGS := $(foreach config,ptr_tile ptr_top ptr_tile_eco ptr_top_eco ptr_tile_patched ptr_tile_patched_eco ptr_top_patched_eco,$(subst ptr_tile,ptr_tile$(GRADE_SUFFIX),$(subst ptr_top,ptr_top$(GRADE_SUFFIX),$(config))))
 define release_runs
 $(foreach config,$(RELEASE_CONFIGS),
 signoff run signoff/$(config).toml --release -j $(THREADS) --out $(BUILD)/signoff/release/$(config))
@@ -438,12 +450,12 @@ check-grade-configs:
 # simulation, the model's own tests, the formal check of the trig weights and its failing
 # case, the tile's flow through global placement with its
 # equivalence proof, the early sign-off and the floorplan checks of both levels, and the
-# model tests and function checks of the lock-hysteresis copy.
+# model tests and function checks of the patched copy.
 CI_JOBS ?= 7
 
 .PHONY: ci model-test function-tile function-top
 ci: check-grade-configs ci-grade model-test proof-trig-weights proof-trig-negative four-state function-tile function-top ci-tile early-tile check-tile-floorplan ci-top \
-	model-test-meco function-tile-meco function-top-meco
+	model-test-patched function-tile-patched function-top-patched
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -454,8 +466,8 @@ function-tile:
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function_top
 include flow/eco/eco.mk
-include flow/meco/patch.mk
-include flow/meco/meco.mk
+include flow/patched/source.mk
+include flow/patched/patched.mk
 include flow/handoff/handoff.mk
 include flow/handoff/crosstalk.mk
 

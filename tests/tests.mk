@@ -18,24 +18,6 @@ $(FOUR_STATE_TARGETS): four-state-%:
 	grep -qx 'BENCH PASS' $(FOUR_STATE_LOGS)/$*.log && ! grep -q 'BENCH FAIL' $(FOUR_STATE_LOGS)/$*.log \
 		|| { tail -20 $(FOUR_STATE_LOGS)/$*.log; echo "four-state run $* failed"; exit 1; }
 
-# spare reach
-# The case is a parity of sixteen register outputs beside the lock register. It maps onto
-# fifteen XOR gates, then with XOR barred onto XNOR gates, then onto and-or gates, and the
-# clusters within the reach of that place hold too few of each, so every round of the tile's
-# metal-only ECO must stop at the binding and the stage must fail.
-SPARE_REACH_CASE := tests/cases/spare_reach
-SPARE_REACH := $(TILE)/spare_reach
-
-.PHONY: spare-reach-test
-spare-reach-test: $(TILE)/eco/eco.odb
-	rm -rf $(SPARE_REACH) && mkdir -p $(SPARE_REACH)/logs
-	if ( $(call meco_rounds,$(SPARE_REACH_CASE)/parity.v,spare_reach_parity,$(SPARE_REACH_CASE)/parity.json,,$(SPARE_REACH)) ) \
-		> $(SPARE_REACH)/rounds.log 2>&1; then \
-		echo "the parity case was bound within the reach"; exit 1; fi
-	grep -E '^round|^error' $(SPARE_REACH)/rounds.log
-	grep -q 'error: no free XOR2x2_ASAP7_75t_R spare within the reach' $(SPARE_REACH)/rounds.log
-	grep -q 'error: no round of $(TILE_MECO_ROUNDS) gave an edit on the spares' $(SPARE_REACH)/rounds.log
-
 # trig weight saturation
 # The weights c*b_r and c*b_i are rounded with saturation, which the arithmetic never reaches:
 # b_r and b_i saturate at 511 in magnitude and a at -512, so a*b / 512 stays within 511. The

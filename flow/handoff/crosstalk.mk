@@ -18,14 +18,14 @@ XT_MODE=$(call crosstalk_mode,$(1)) XT_CORNER=$(call crosstalk_corner,$(1)) XT_O
 $(call pnr_script,tools/crosstalk.tcl,$(CROSSTALK)/$(1).log,2)
 endef
 
-$(CROSSTALK)/ptr_tile_%.summary: $(HANDOFF_TILE_FILES) $(TILE_MECO)/meco.odb tools/crosstalk.tcl
+$(CROSSTALK)/ptr_tile_%.summary: $(HANDOFF_TILE_FILES) $(HANDOFF_TILE_DB) tools/crosstalk.tcl
 	$(call crosstalk_run,ptr_tile_$*,XT_LIBS='$(call handoff_check_libs_ptr_tile,$(call crosstalk_corner,ptr_tile_$*))' \
-		XT_DB=$(TILE_MECO)/meco.odb XT_SDC=$(HANDOFF)/ptr_tile/ptr_tile_$*.sdc \
+		XT_DB=$(HANDOFF_TILE_DB) XT_SDC=$(HANDOFF)/ptr_tile/ptr_tile_$*.sdc \
 		XT_SPEF=$(HANDOFF)/ptr_tile/ptr_tile_$(call crosstalk_corner,ptr_tile_$*).spef)
 
-$(CROSSTALK)/ptr_top_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(TOP_MECO)/meco.odb tools/crosstalk.tcl
+$(CROSSTALK)/ptr_top_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_DB) tools/crosstalk.tcl
 	$(call crosstalk_run,ptr_top_$*,XT_LIBS='$(call handoff_check_libs_ptr_top,$(call crosstalk_corner,ptr_top_$*))' \
-		XT_DB=$(TOP_MECO)/meco.odb XT_SDC=$(HANDOFF)/ptr_top/ptr_top_$*.sdc \
+		XT_DB=$(HANDOFF_TOP_DB) XT_SDC=$(HANDOFF)/ptr_top/ptr_top_$*.sdc \
 		XT_SPEF=$(HANDOFF)/ptr_top/ptr_top_$(call crosstalk_corner,ptr_top_$*).spef)
 
 $(CROSSTALK)/flat_%.summary: $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES) $(FLAT_TIMING_LIBS) tools/crosstalk.tcl \

@@ -1,8 +1,8 @@
 # hand-off
-# Each level is handed off from its metal-ECO database, the leakage-ECO database with the
-# release 1.3 change made on its spares: GDS, abstract, netlist, a timing view and
-# parasitics for each corner, and constraints for each mode and corner, with a manifest of
-# their checksums. The closed and leakage-ECO databases' views stay stages of the flow.
+# Each level is handed off from the patched design's leakage-ECO database
+# (flow/patched/patched.mk): GDS, abstract, netlist, a timing view and parasitics for each
+# corner, and constraints for each mode and corner, with a manifest of their checksums. The
+# frozen design's closed and leakage-ECO views stay stages of the flow.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -16,16 +16,16 @@ HANDOFF_TOP_FILES := $(call handoff_files,ptr_top)
 handoff: $(HANDOFF)/ptr_tile/MANIFEST.txt $(HANDOFF)/ptr_top/MANIFEST.txt
 
 # views
-$(HANDOFF)/ptr_tile/ptr_tile%: $(TILE_MECO_VIEWS)/ptr_tile%
+$(HANDOFF)/ptr_tile/ptr_tile%: $(HANDOFF_TILE_VIEWS)/ptr_tile%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/ptr_top/ptr_top%: $(TOP_MECO_VIEWS)/ptr_top%
+$(HANDOFF)/ptr_top/ptr_top%: $(HANDOFF_TOP_VIEWS)/ptr_top%
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # constraints
-# Written from a timer session of the metal-ECO database with sign-off's settings, so that they
+# Written from a timer session of the hand-off database with sign-off's settings, so that they
 # name no installed file, hold scan_en at the mode's value and give every port delay as a
 # figure against the register clock pin that the session resolved. That pin and its
 # arrival change with the corner, so each corner has its own file. The session runs in
@@ -46,22 +46,22 @@ handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 handoff_timing_libs = $(foreach corner,SS TT FF,$(call timing_libs,$(corner),$(TILE_VT)))
 
-$(HANDOFF)/ptr_tile/ptr_tile_%.sdc: $(TILE_MECO)/meco.odb $(TILE_MECO)/parasitics.spef flow/scripts/handoff_sdc.tcl $(TILE_SDC_MODES) $(handoff_timing_libs)
-	$(call handoff_sdc,ptr_tile,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(tile_view_corner_$(call handoff_corner,$*)),$(TILE_VT)),$(TILE_LEFS),$(TILE_MECO)/meco.odb)
+$(HANDOFF)/ptr_tile/ptr_tile_%.sdc: $(HANDOFF_TILE_DB) $(dir $(HANDOFF_TILE_DB))parasitics.spef flow/scripts/handoff_sdc.tcl $(TILE_SDC_MODES) $(handoff_timing_libs)
+	$(call handoff_sdc,ptr_tile,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(tile_view_corner_$(call handoff_corner,$*)),$(TILE_VT)),$(TILE_LEFS),$(HANDOFF_TILE_DB))
 
-$(HANDOFF)/ptr_top/ptr_top_%.sdc: $(TOP_MECO)/meco.odb $(TOP_MECO)/parasitics.spef flow/scripts/handoff_sdc.tcl $(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc $(handoff_timing_libs)
-	$(call handoff_sdc,ptr_top,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(top_view_corner_$(call handoff_corner,$*)),$(TOP_VT)) $(TILE_MECO_VIEWS)/ptr_tile_$(call handoff_corner,$*).lib $(SRAM_LIBS),$(TOP_MECO_LEFS),$(TOP_MECO)/meco.odb)
+$(HANDOFF)/ptr_top/ptr_top_%.sdc: $(HANDOFF_TOP_DB) $(dir $(HANDOFF_TOP_DB))parasitics.spef flow/scripts/handoff_sdc.tcl $(CONSTRAINTS)/ptr_top_func.sdc $(CONSTRAINTS)/ptr_top_shift.sdc $(handoff_timing_libs)
+	$(call handoff_sdc,ptr_top,$(call handoff_mode,$*),$(call handoff_corner,$*),$(call timing_libs,$(top_view_corner_$(call handoff_corner,$*)),$(TOP_VT)) $(HANDOFF_TILE_VIEWS)/ptr_tile_$(call handoff_corner,$*).lib $(SRAM_LIBS),$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_DB))
 
 # manifest
 # Changes under runs/ are records, such as the figures that a release run records, and do
 # not count as local changes.
 $(HANDOFF)/ptr_tile/MANIFEST.txt: $(HANDOFF_TILE_FILES)
-	{ echo "# ptr_tile hand-off from $(TILE_MECO)/meco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+	{ echo "# ptr_tile hand-off from $(HANDOFF_TILE_DB), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
 	  cd $(dir $@) && sha256sum $(notdir $^); } > $@
 	cat $@
 
 $(HANDOFF)/ptr_top/MANIFEST.txt: $(HANDOFF_TOP_FILES)
-	{ echo "# ptr_top hand-off from $(TOP_MECO)/meco.odb, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
+	{ echo "# ptr_top hand-off from $(HANDOFF_TOP_DB), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' || echo ' with local changes')"; \
 	  cd $(dir $@) && sha256sum $(notdir $^); } > $@
 	cat $@
 
@@ -128,28 +128,28 @@ $(HANDOFF_CHECKS)/timing/pass: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) flow/s
 	cat $(dir $@)slack.txt
 	touch $@
 
-# The fresh sessions must agree with the metal-ECO sign-off runs within 2 ps in every mode and
+# The fresh sessions must agree with the patched design's ECO sign-off runs within 2 ps in every mode and
 # corner, so they are compared once those runs have ended.
 HANDOFF_AGREEMENT_PS := 2
 
 .PHONY: handoff-agreement
 handoff-agreement: $(HANDOFF_CHECKS)/timing/pass
 	python3 flow/scripts/handoff_agreement.py $(HANDOFF_CHECKS)/timing/slack.txt \
-		--report ptr_tile=$(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_meco/report.json \
-		--report ptr_top=$(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_meco/report.json \
+		--report ptr_tile=$(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_patched_eco/report.json \
+		--report ptr_top=$(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_patched_eco/report.json \
 		--tolerance-ps $(HANDOFF_AGREEMENT_PS) | tee $(HANDOFF_CHECKS)/agreement.txt
 
 # clock
 # Insertion delay and skew of the hand-off top at each corner, with the hand-off tile's views.
 # $(call handoff_clock,corner,library corner)
 define handoff_clock
-CLOCK_CORNER=$(1) CLOCK_LIBS='$(call top_meco_libs,$(2),$(1))' \
-CLOCK_DB=$(TOP_MECO)/meco.odb CLOCK_SDC=$(TOP_SDC) CLOCK_PARASITICS=extracted \
+CLOCK_CORNER=$(1) CLOCK_LIBS='$(call handoff_top_libs,$(2),$(1))' \
+CLOCK_DB=$(HANDOFF_TOP_DB) CLOCK_SDC=$(TOP_SDC) CLOCK_PARASITICS=extracted \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 $(call pnr_script,flow/ptr_top/clock_report.tcl,$(HANDOFF)/logs/clock_$(1).log)
 endef
 
-$(HANDOFF_CHECKS)/clock.rpt: $(TOP_MECO)/meco.odb $(TILE_MECO_VIEW_FILES) flow/ptr_top/clock_report.tcl
+$(HANDOFF_CHECKS)/clock.rpt: $(HANDOFF_TOP_DB) $(HANDOFF_TILE_VIEW_FILES) flow/ptr_top/clock_report.tcl
 	mkdir -p $(dir $@) $(HANDOFF)/logs
 	$(call handoff_clock,slow,SS)
 	$(call handoff_clock,typical,TT)

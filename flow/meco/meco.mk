@@ -1,4 +1,6 @@
 # metal-only ECO
+# The Makefile no longer includes this file: the patched design is built by the flow of
+# flow/patched. It runs at commit ddd1be5.
 # The lock hysteresis of release 1.3 is made on the tile's leakage-ECO database with its
 # spare cells, and the base layers stay as they are. The top's own layout does not change.
 # It is timed, checked and merged with the changed tile.
@@ -212,3 +214,21 @@ signoff-meco: meco-tile meco-views-tile meco-top meco-views-top four-state-meco
 	python3 flow/scripts/vt_mix.py $(TOP_MECO)/meco.v --slvt-max 35 --rvt-min 30
 	signoff run signoff/ptr_tile$(GRADE_SUFFIX)_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_tile$(GRADE_SUFFIX)_meco
 	signoff run signoff/ptr_top$(GRADE_SUFFIX)_meco.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/ptr_top$(GRADE_SUFFIX)_meco
+
+# spare reach
+# The case is a parity of sixteen register outputs beside the lock register. It maps onto
+# fifteen XOR gates, then with XOR barred onto XNOR gates, then onto and-or gates, and the
+# clusters within the reach of that place hold too few of each, so every round of the tile's
+# metal-only ECO must stop at the binding and the stage must fail.
+SPARE_REACH_CASE := tests/cases/spare_reach
+SPARE_REACH := $(TILE)/spare_reach
+
+.PHONY: spare-reach-test
+spare-reach-test: $(TILE)/eco/eco.odb
+	rm -rf $(SPARE_REACH) && mkdir -p $(SPARE_REACH)/logs
+	if ( $(call meco_rounds,$(SPARE_REACH_CASE)/parity.v,spare_reach_parity,$(SPARE_REACH_CASE)/parity.json,,$(SPARE_REACH)) ) \
+		> $(SPARE_REACH)/rounds.log 2>&1; then \
+		echo "the parity case was bound within the reach"; exit 1; fi
+	grep -E '^round|^error' $(SPARE_REACH)/rounds.log
+	grep -q 'error: no free XOR2x2_ASAP7_75t_R spare within the reach' $(SPARE_REACH)/rounds.log
+	grep -q 'error: no round of $(TILE_MECO_ROUNDS) gave an edit on the spares' $(SPARE_REACH)/rounds.log

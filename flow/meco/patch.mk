@@ -1,4 +1,6 @@
 # functional ECO
+# The Makefile no longer includes this file: the patched design is built by the flow of
+# flow/patched. It runs at commit ddd1be5.
 # The frozen RTL, model, bench and cases stay as they are, so that make still rebuilds the
 # frozen database. The ECO's changes to them are a patch applied to a copy in the build, and
 # the copy's bench cases are generated again from its patched model. The patch must apply
