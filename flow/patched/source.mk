@@ -66,4 +66,4 @@ function-tile-patched: $(PATCHED)/source.done
 	signoff run signoff/ptr_tile_patched.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/patched_function_tile
 
 function-top-patched: $(PATCHED)/source.done
-	signoff run signoff/ptr_top_patched.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/patched_function_top
+	signoff run signoff/ptr_top_patched_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/patched_function_top
