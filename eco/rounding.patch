@@ -179,10 +179,10 @@ index 7d80820..d9a2958 100644
      end
      $display("lock rule: %0d decisions checked, %0d not judged", lock_decisions, lock_unknown);
 diff --git a/tests/README.rst b/tests/README.rst
-index 1ffd821..51a0c05 100644
+index 1ffd821..270967f 100644
 --- a/tests/README.rst
 +++ b/tests/README.rst
-@@ -105,6 +105,19 @@ review, R1 to R11 for the first review and 1 to 5 for the second).
+@@ -105,6 +105,23 @@ review, R1 to R11 for the first review and 1 to 5 for the second).
         threshold, held past the old bound after a higher one, set and cleared while frozen,
         reset while set), and every tile is locked at the end
       - the lock hysteresis of release 1.3
@@ -195,14 +195,18 @@ index 1ffd821..51a0c05 100644
 +       accumulators at half-code ties of both signs and one unit either side, also next to
 +       ±262144, and onto φ accumulators at a half-code tie and across the wrap at 4095.5
 +       codes, each held for 30 samples that show its code in their rotation. Every logged
-+       history row is then read back.
++       history row is then read back. Last, tile 4 takes one φ step at shift 0 from a lane-0
++       sum S3·c·b_r - S2·c·b_i that lies less than 8 above a rounding boundary of T_φ, or on
++       it, with bit 3 of S3·c·b_r set, and four observer slots show the stepped φ in their
++       rotation.
 +     - none beyond the common ones
 +     - rounding to nearest with ties away from zero of the θ and φ codes, the error sample,
-+       the error filter's decay and the error magnitude, and saturation of the error sample
++       the error filter's decay and the error magnitude, saturation of the error sample, and
++       the rounding of T_φ next to its boundary
  
  The common checks of every run, from the fourth edge on, are:
  
-@@ -137,9 +150,11 @@ whenever that default, the model or a scenario changes::
+@@ -137,9 +154,12 @@ whenever that default, the model or a scenario changes::
  The generator also checks that the model shows what each run is built for (for example a
  loop latency of 12, overflow at a skew of 62 and not at 61, one refused write with eight
  pending, the queue order around entry 5, a step beyond 20 bits in every tile, the angles
@@ -210,14 +214,15 @@ index 1ffd821..51a0c05 100644
 -error when it does not. Where a scenario must meet a state of the model, such as the pending
 -queue or the angles, the generator steps the model along with the stimulus as it writes it.
 +back at their written values before each shift of the rounding sweep, the error filter at
-+1047 after 300 samples of error 65, and every angle target of the ``rounding`` run held for
-+at least 16 edges), and stops with an error when it does not. Where a scenario must meet a
-+state of the model, such as the pending queue or the angles, the generator steps the model
-+along with the stimulus as it writes it.
++1047 after 300 samples of error 65, every angle target of the ``rounding`` run held for at
++least 16 edges, and its last φ step landing where the boundary sum puts it), and stops with
++an error when it does not. Where a scenario must meet a state of the model, such as the
++pending queue or the angles, the generator steps the model along with the stimulus as it
++writes it.
  The slots of the rounding sweep are found by a seeded search over the model's arithmetic,
  which takes about 15 seconds. With ``GRAD_LANES`` at 1 a single lane cannot reach every
  tie, and the generator leaves those out and counts them. History rows are only
-@@ -166,7 +181,7 @@ contents.
+@@ -166,7 +186,7 @@ contents.
  
  ``out_type``, ``out_valid`` and ``cr_lock`` are compared at every edge from edge 4 on.
  ``out_data`` is compared in the slots whose ``out_valid`` bit is set, and whole in a response
@@ -227,7 +232,7 @@ index 1ffd821..51a0c05 100644
  
  Running
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 6650862..e9b6e15 100644
+index 6650862..dab98a9 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -9,7 +9,7 @@ from pathlib import Path
@@ -306,7 +311,7 @@ index 6650862..e9b6e15 100644
                    for tile in top.tiles]
          top.step(rst_n, in_type, valid, data, freeze)
          for k, tile in enumerate(top.tiles):
-@@ -1548,6 +1558,243 @@ def case_hysteresis(lanes):
+@@ -1548,6 +1558,314 @@ def case_hysteresis(lanes):
      return stimulus, outputs, f"{sum(len(found) for found in kinds)} kinds of lock decision over the tiles"
  
  
@@ -363,6 +368,12 @@ index 6650862..e9b6e15 100644
 +    7: (4095, [1048447, 1048448, 1048575, 0, 128]),
 +}
 +ROUNDING_PHI_THETA = 512
++
++# Tile 4 at last takes one phase step at shift 0 from a lane-0 sum S3*c*b_r - S2*c*b_i that lies
++# less than 8 above a rounding boundary of T_phi, or on it, with bit 3 of S3*c*b_r set.
++BOUNDARY_TILE = 4
++BOUNDARY_THETA = -300
++BOUNDARY_SHIFT = 0
 +
 +
 +def kick_slot(rng, codes, which, step):
@@ -431,6 +442,36 @@ index 6650862..e9b6e15 100644
 +        slots.extend(zero)
 +        hold()
 +    return slots, writes
++
++
++def unpack_lane_values(word):
++    x, y = unpack_lane(word & 0xFFFFFFFF)
++    return [int(x.real), int(x.imag), int(y.real), int(y.imag)]
++
++
++def rotated_slot(slot, codes):
++    a, br, bi = coefficients(*codes)[:3]
++    return sum(lane_word(butterfly(unpack_lane_values(slot >> (32 * n)), a, br, bi)) << (32 * n) for n in range(2))
++
++
++def boundary_lane(rng, theta_acc):
++    """A lane whose phase step changes when bit 3 of S3*c*b_r is dropped from its sum, and the phase
++    codes that the two steps reach, which must rotate differently."""
++    a, br, bi, cp, sp, cbr, cbi = coefficients(*rounded_codes(theta_acc, 0))
++    for _ in range(200000):
++        lane = [rng.randrange(-128, 128) for _ in range(4)]
++        s1, s2, s3 = stokes(*butterfly(lane, a, br, bi))
++        s1r = rnd_sat(s1, 5, 12)
++        total = s3 * cbr - s2 * cbi
++        if not s3 * cbr & 8:
++            continue
++        steps = [rnd_sat(s1r * rnd_sat(value, 14, 12), BOUNDARY_SHIFT, 20) for value in (total, total - 8)]
++        if steps[0] == steps[1] or max(abs(step) for step in steps) >= 1 << 19:
++            continue
++        reached = [rounded_codes(theta_acc, step % (1 << 20)) for step in steps]
++        if coefficients(*reached[0])[:3] != coefficients(*reached[1])[:3]:
++            return lane, total, s1r, steps, reached
++    raise CaseError(f"no lane puts the phase sum at a rounding boundary at theta_acc {theta_acc}")
 +
 +
 +def traced_model(stimulus, lanes):
@@ -507,9 +548,42 @@ index 6650862..e9b6e15 100644
 +            stimulus.idle(1)
 +    stimulus.idle(RESPONSE_LATENCY + 2)
 +
++    # a phase step from a sum at a rounding boundary of T_phi, which one bit less of S3*c*b_r would
++    # change by S1r, and observers that rotate differently at the two angles it could reach
++    theta_acc = BOUNDARY_THETA * 256
++    lane, total, s1r, steps, (right, wrong) = boundary_lane(rng, theta_acc)
++    observers = observer_slots(rng, right, wrong)
++    stimulus.config(BOUNDARY_TILE, STEP, step_value(31, BOUNDARY_SHIFT))
++    stimulus.config(BOUNDARY_TILE, THETA, BOUNDARY_THETA & 0xFFF)
++    stimulus.config(BOUNDARY_TILE, PHI, 0)
++    zero = [ConstantSource(0)] * SLOTS
++    stimulus.samples(zero, 16)
++    probe = Probe(stimulus, lanes)
++    tile = probe.state().tiles[BOUNDARY_TILE]
++    expect((tile.theta_acc, tile.phi_acc, tile.neg) == (theta_acc, 0, 0), f"tile {BOUNDARY_TILE} not at its written angles")
++
++    def boundary_samples(slot):
++        sources = zero.copy()
++        sources[BOUNDARY_TILE] = ConstantSource(slot)
++        stimulus.samples(sources, 1)
++
++    boundary_samples(lane_word(lane))
++    stimulus.samples(zero, KICK_SETTLE)
++    for observer in observers:
++        boundary_samples(observer)
++    stimulus.samples(zero, 4)
++    stimulus.idle(12)
++    tile = probe.state().tiles[BOUNDARY_TILE]
++    expect(tile.phi_acc == steps[0] % (1 << 20), f"tile {BOUNDARY_TILE} phase at {tile.phi_acc}, not {steps[0]}")
++
 +    expect(len(stimulus.rows) < 8 * 256, "the log pointer wraps")
 +    outputs = simulate(stimulus, lanes)
 +    top, held = traced_model(stimulus, lanes)
++
++    # the observers leave in a row, rotated by the stepped phase
++    seen = [slot_of(data, BOUNDARY_TILE) for out_type, valid, _, data in outputs if out_type == 0 and valid >> BOUNDARY_TILE & 1]
++    shown = [rotated_slot(observer, right) for observer in observers]
++    expect(any(seen[n:n + len(shown)] == shown for n in range(len(seen))), "observers not rotated by the stepped phase")
 +
 +    # the error filter of the request's case, the decay ties and the saturated error sample
 +    for k in (0, 1):
@@ -544,13 +618,15 @@ index 6650862..e9b6e15 100644
 +            changed[2] += word >> 24 != err_acc >> 4
 +    expect(all(changed), f"history words changed by rounding {changed}")
 +    return stimulus, outputs, (f"error filter at 1047 (magnitude 65) on tiles 0 and 1, {read} history words read, "
-+                               f"{changed[0]} theta, {changed[1]} phi and {changed[2]} error fields that truncation would change")
++                               f"{changed[0]} theta, {changed[1]} phi and {changed[2]} error fields that truncation would change, "
++                               f"tile {BOUNDARY_TILE} phase sum {total} with S1r {s1r} steps phi by {steps[0]} at shift "
++                               f"{BOUNDARY_SHIFT} ({steps[1]} without bit 3 of S3*c*b_r)")
 +
 +
  CASE_BUILDERS = {
      "workload": case_workload,
      "exact": case_exact,
-@@ -1560,6 +1807,7 @@ CASE_BUILDERS = {
+@@ -1560,6 +1878,7 @@ CASE_BUILDERS = {
      "config": case_config,
      "steps": case_steps,
      "hysteresis": case_hysteresis,
