@@ -29,6 +29,7 @@ $(error SOURCE must be frozen or patched)
 endif
 SOURCE_ROOT := $(if $(filter patched,$(SOURCE)),build/patched/source/)
 BUILD := $(GRADE_BUILD)$(if $(filter patched,$(SOURCE)),/patched)
+SOURCE_SUFFIX := $(if $(filter patched,$(SOURCE)),_patched)
 
 include tools/tools.mk
 
@@ -272,10 +273,10 @@ $(TILE)/images/%.png: $(TILE)/%.odb flow/scripts/save_image.tcl
 # picture of the routed tile for the runs and the README, kept under 300 KB
 .PHONY: tile-picture
 tile-picture: $(TILE)/final.odb flow/scripts/save_image.tcl
-	IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$(TILE)/final.def IMAGE_FILE=$(abspath runs/images/ptr_tile$(GRADE_SUFFIX).png) \
+	IMAGE_LEFS='$(TILE_LEFS)' IMAGE_DEF=$(TILE)/final.def IMAGE_FILE=$(abspath runs/images/ptr_tile$(GRADE_SUFFIX)$(SOURCE_SUFFIX).png) \
 	IMAGE_PIXELS=360 IMAGE_LAYERS='M2 M3 M4 M5 M6' \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/save_image.tcl > $(TILE)/logs/image_readme.log 2>&1
-	@ls -l runs/images/ptr_tile$(GRADE_SUFFIX).png
+	@ls -l runs/images/ptr_tile$(GRADE_SUFFIX)$(SOURCE_SUFFIX).png
 
 # power grid feed points
 # The tile's drop is judged with feeds only where the top's M7 straps cross its M6 pins.
