@@ -179,7 +179,7 @@ index 7d80820..d9a2958 100644
      end
      $display("lock rule: %0d decisions checked, %0d not judged", lock_decisions, lock_unknown);
 diff --git a/tests/README.rst b/tests/README.rst
-index 1ffd821..270967f 100644
+index 1ffd821..1aca72f 100644
 --- a/tests/README.rst
 +++ b/tests/README.rst
 @@ -105,6 +105,23 @@ review, R1 to R11 for the first review and 1 to 5 for the second).
@@ -197,8 +197,8 @@ index 1ffd821..270967f 100644
 +       codes, each held for 30 samples that show its code in their rotation. Every logged
 +       history row is then read back. Last, tile 4 takes one φ step at shift 0 from a lane-0
 +       sum S3·c·b_r - S2·c·b_i that lies less than 8 above a rounding boundary of T_φ, or on
-+       it, with bit 3 of S3·c·b_r set, and four observer slots show the stepped φ in their
-+       rotation.
++       it, with bits 3 and 4 of S3·c·b_r set, and four observer slots show the stepped φ in
++       their rotation.
 +     - none beyond the common ones
 +     - rounding to nearest with ties away from zero of the θ and φ codes, the error sample,
 +       the error filter's decay and the error magnitude, saturation of the error sample, and
@@ -232,7 +232,7 @@ index 1ffd821..270967f 100644
  
  Running
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 6650862..dab98a9 100644
+index 6650862..950e422 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -9,7 +9,7 @@ from pathlib import Path
@@ -311,7 +311,7 @@ index 6650862..dab98a9 100644
                    for tile in top.tiles]
          top.step(rst_n, in_type, valid, data, freeze)
          for k, tile in enumerate(top.tiles):
-@@ -1548,6 +1558,314 @@ def case_hysteresis(lanes):
+@@ -1548,6 +1558,316 @@ def case_hysteresis(lanes):
      return stimulus, outputs, f"{sum(len(found) for found in kinds)} kinds of lock decision over the tiles"
  
  
@@ -370,9 +370,10 @@ index 6650862..dab98a9 100644
 +ROUNDING_PHI_THETA = 512
 +
 +# Tile 4 at last takes one phase step at shift 0 from a lane-0 sum S3*c*b_r - S2*c*b_i that lies
-+# less than 8 above a rounding boundary of T_phi, or on it, with bit 3 of S3*c*b_r set.
++# less than 8 above a rounding boundary of T_phi, or on it, with bits 3 and 4 of S3*c*b_r set.
 +BOUNDARY_TILE = 4
 +BOUNDARY_THETA = -300
++BOUNDARY_PHI = 700
 +BOUNDARY_SHIFT = 0
 +
 +
@@ -454,24 +455,24 @@ index 6650862..dab98a9 100644
 +    return sum(lane_word(butterfly(unpack_lane_values(slot >> (32 * n)), a, br, bi)) << (32 * n) for n in range(2))
 +
 +
-+def boundary_lane(rng, theta_acc):
-+    """A lane whose phase step changes when bit 3 of S3*c*b_r is dropped from its sum, and the phase
-+    codes that the two steps reach, which must rotate differently."""
-+    a, br, bi, cp, sp, cbr, cbi = coefficients(*rounded_codes(theta_acc, 0))
++def boundary_lane(rng, theta_acc, phi_acc):
++    """A lane whose phase step changes when bit 3 or bit 4 of S3*c*b_r is dropped from its sum, and the
++    phase codes that the steps reach, which must rotate differently."""
++    a, br, bi, cp, sp, cbr, cbi = coefficients(*rounded_codes(theta_acc, phi_acc))
 +    for _ in range(200000):
 +        lane = [rng.randrange(-128, 128) for _ in range(4)]
 +        s1, s2, s3 = stokes(*butterfly(lane, a, br, bi))
 +        s1r = rnd_sat(s1, 5, 12)
 +        total = s3 * cbr - s2 * cbi
-+        if not s3 * cbr & 8:
++        if (s3 * cbr & 24) != 24:
 +            continue
-+        steps = [rnd_sat(s1r * rnd_sat(value, 14, 12), BOUNDARY_SHIFT, 20) for value in (total, total - 8)]
-+        if steps[0] == steps[1] or max(abs(step) for step in steps) >= 1 << 19:
++        steps = [rnd_sat(s1r * rnd_sat(value, 14, 12), BOUNDARY_SHIFT, 20) for value in (total, total - 8, total - 16)]
++        if steps[0] in steps[1:] or max(abs(step) for step in steps) >= 1 << 19:
 +            continue
-+        reached = [rounded_codes(theta_acc, step % (1 << 20)) for step in steps]
-+        if coefficients(*reached[0])[:3] != coefficients(*reached[1])[:3]:
-+            return lane, total, s1r, steps, reached
-+    raise CaseError(f"no lane puts the phase sum at a rounding boundary at theta_acc {theta_acc}")
++        reached = [rounded_codes(theta_acc, (phi_acc + step) % (1 << 20)) for step in steps]
++        if all(coefficients(*reached[0])[:3] != coefficients(*other)[:3] for other in reached[1:]):
++            return lane, total, s1r, steps[:2], reached[:2]
++    raise CaseError(f"no lane puts the phase sum at a rounding boundary at angles {theta_acc}, {phi_acc}")
 +
 +
 +def traced_model(stimulus, lanes):
@@ -551,16 +552,17 @@ index 6650862..dab98a9 100644
 +    # a phase step from a sum at a rounding boundary of T_phi, which one bit less of S3*c*b_r would
 +    # change by S1r, and observers that rotate differently at the two angles it could reach
 +    theta_acc = BOUNDARY_THETA * 256
-+    lane, total, s1r, steps, (right, wrong) = boundary_lane(rng, theta_acc)
++    phi_acc = BOUNDARY_PHI * 256
++    lane, total, s1r, steps, (right, wrong) = boundary_lane(rng, theta_acc, phi_acc)
 +    observers = observer_slots(rng, right, wrong)
 +    stimulus.config(BOUNDARY_TILE, STEP, step_value(31, BOUNDARY_SHIFT))
 +    stimulus.config(BOUNDARY_TILE, THETA, BOUNDARY_THETA & 0xFFF)
-+    stimulus.config(BOUNDARY_TILE, PHI, 0)
++    stimulus.config(BOUNDARY_TILE, PHI, BOUNDARY_PHI)
 +    zero = [ConstantSource(0)] * SLOTS
 +    stimulus.samples(zero, 16)
 +    probe = Probe(stimulus, lanes)
 +    tile = probe.state().tiles[BOUNDARY_TILE]
-+    expect((tile.theta_acc, tile.phi_acc, tile.neg) == (theta_acc, 0, 0), f"tile {BOUNDARY_TILE} not at its written angles")
++    expect((tile.theta_acc, tile.phi_acc, tile.neg) == (theta_acc, phi_acc, 0), f"tile {BOUNDARY_TILE} not at its written angles")
 +
 +    def boundary_samples(slot):
 +        sources = zero.copy()
@@ -574,7 +576,7 @@ index 6650862..dab98a9 100644
 +    stimulus.samples(zero, 4)
 +    stimulus.idle(12)
 +    tile = probe.state().tiles[BOUNDARY_TILE]
-+    expect(tile.phi_acc == steps[0] % (1 << 20), f"tile {BOUNDARY_TILE} phase at {tile.phi_acc}, not {steps[0]}")
++    expect(tile.phi_acc == (phi_acc + steps[0]) % (1 << 20), f"tile {BOUNDARY_TILE} phase at {tile.phi_acc}, not {phi_acc + steps[0]}")
 +
 +    expect(len(stimulus.rows) < 8 * 256, "the log pointer wraps")
 +    outputs = simulate(stimulus, lanes)
@@ -620,13 +622,13 @@ index 6650862..dab98a9 100644
 +    return stimulus, outputs, (f"error filter at 1047 (magnitude 65) on tiles 0 and 1, {read} history words read, "
 +                               f"{changed[0]} theta, {changed[1]} phi and {changed[2]} error fields that truncation would change, "
 +                               f"tile {BOUNDARY_TILE} phase sum {total} with S1r {s1r} steps phi by {steps[0]} at shift "
-+                               f"{BOUNDARY_SHIFT} ({steps[1]} without bit 3 of S3*c*b_r)")
++                               f"{BOUNDARY_SHIFT} ({steps[1]} without bit 3 or bit 4 of S3*c*b_r)")
 +
 +
  CASE_BUILDERS = {
      "workload": case_workload,
      "exact": case_exact,
-@@ -1560,6 +1878,7 @@ CASE_BUILDERS = {
+@@ -1560,6 +1880,7 @@ CASE_BUILDERS = {
      "config": case_config,
      "steps": case_steps,
      "hysteresis": case_hysteresis,
