@@ -606,10 +606,10 @@ plus its hold slack, which no placement of hold delay changes.
        stage checks only the plain reading.
      - serious
      - Release 1.5 routes a metal-only change's nets with double spacing, and the path then
-       reads +10.0 ps under the bound and +13.4 ps under the estimate. The metal-ECO stage
-       still checks only the plain reading, and the spares' reach is not priced with
-       coupling. Partly closed.
-     - ``make crosstalk``, the tile's bound setup at SS (release 1.5 record)
+       reads +10.0 ps under the bound and +13.4 ps under the estimate. The patched tile of
+       release 1.7 builds the hysteresis with its flow, and its bound setup at SS reads
+       +8.7 ps. A later metal-only stage would still check only the plain reading.
+     - ``make crosstalk``, the tile's bound setup at SS (release 1.7 record)
    * - X6
      - No fix tried consumed, resized or untied a spare, but legalization moves them despite
        dont_touch: the step after the tree moved 46 top spares by up to 2.70 um.
@@ -618,7 +618,7 @@ plus its hold slack, which no placement of hold delay changes.
      - minor
      - Check the reach on the legalized clusters and after the ECO, and mark the spares
        FIRM. Open.
-     - Sign-off frozen of the metal-ECO configurations; the placement step's reach check
+     - The placement step's reach check
    * - X7
      - Flat timing reads the tiles' outputs into the band registers worse than the top does:
        ``u_tile_7`` ``hist_data[0]`` into ``band_history[224]`` at -9.2 ps flat against
