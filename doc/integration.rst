@@ -10,10 +10,13 @@ carrier recovery on the east, and clock, reset and scan on the south. The ports,
 and cycle relations are specified in the Chimango-PTR interface, and the port budgets in the
 Chimango-PTR specification, section Port budgets.
 
-Each level is handed off from its metal-ECO database, which passes a sign-off of its own. It
-is the leakage-recovery ECO database with the release 1.3 change, lock hysteresis in the tile,
-made in metal on spare cells. Before release 1.3 each level was handed off from its
-leakage-recovery ECO database. Every figure below names the run record that gave it. Figures marked
+Each level is handed off from the patched design's leakage-recovery ECO database, which passes
+a sign-off of its own (Chimango-PTR specification, section Patched design). The tile is built
+by the flow from the patched RTL, which adds lock hysteresis and rounds to nearest, and the
+top's leakage-recovery ECO is run again on its closed layout with that tile. Releases 1.3 to
+1.6 were handed off from the metal-ECO databases, which made the lock hysteresis in metal on
+spare cells, and earlier releases from the leakage-recovery ECO databases. Every figure below
+names the run record that gave it. Figures marked
 ``release_1_0`` come from the release build of both levels from a clean checkout. Figures
 marked ``release_1_1`` come from the build of release 1.1, in which the ECO of both levels
 ends with a crosstalk repair. Its closed databases are those of release 1.0. Figures marked
@@ -26,7 +29,8 @@ release 1.3's, and ``crosstalk_bound`` from the bound read afterwards on release
 hand-off. Figures marked ``release_1_5`` come from the build of release 1.5, in which only the
 tile's metal-only ECO changes: its changed nets are routed with double spacing. The closed
 and leakage-ECO databases of both levels and the top's metal-ECO DEF equal release 1.4's, and
-the top's GDS changes with the tiles that it holds.
+the top's GDS changes with the tiles that it holds. Figures marked ``release_1_7`` come from
+the build of release 1.7, the first handed off from the patched design.
 
 Hand-off views
 --------------
@@ -175,16 +179,16 @@ Hand-off timing
 session for each level, mode and corner that reads only the level's hand-off netlist, SPEF
 and constraints, the kit's cell libraries and, at the top, the tile's hand-off timing model
 and the memories' Liberty. ``make handoff-agreement`` then compares each session with the ECO
-sign-off run of the level and fails on a difference of more than 2 ps. In release_1_2 every
+sign-off run of the level and fails on a difference of more than 2 ps. In release_1_7 every
 session agreed within 0.1 ps:
 
 ==========  ======  ===================  ===================  ===================
 Level       Mode    SS setup, hold (ps)  TT setup, hold (ps)  FF setup, hold (ps)
 ==========  ======  ===================  ===================  ===================
-ptr_tile    func    +30.4, +12.6         +288.1, +8.8         +409.9, +6.6
-ptr_tile    shift   +1,692.6, +12.6      +1,793.7, +8.8       +1,849.0, +6.6
-ptr_top     func    +56.8, +33.1         +136.4, +23.7        +180.6, +13.3
-ptr_top     shift   +2,563.4, +33.1      +2,683.5, +23.7      +2,748.8, +13.3
+ptr_tile    func    +30.2, +22.4         +277.7, +14.3        +408.1, +6.4
+ptr_tile    shift   +1,755.1, +22.4      +1,824.5, +14.3      +1,862.7, +6.4
+ptr_top     func    +22.0, +21.7         +118.7, +15.9        +170.8, +2.4
+ptr_top     shift   +2,595.2, +21.7      +2,710.9, +15.9      +2,771.1, +2.4
 ==========  ======  ===================  ===================  ===================
 
 The kit's clock gates (``ICGx1_ASAP7_75t_R`` and its other threshold voltages) give their CLK
@@ -197,20 +201,26 @@ libraries in which the arcs of an enabled gate carry no condition (written by ``
 Flat timing links both levels' hand-off netlists, reads the tile's SPEF under each of its
 eight instances, and times each mode at SS and FF with the committed constraints. Mode flow
 reads the functional constraints as the flow does, with ``scan_en`` free under its multicycle
-exception (section Scan). Results of release_1_2:
+exception (section Scan). Results of release_1_7, and of release_1_2 for the analysis below:
 
-======  ===================  ===================
-Mode    SS setup, hold (ps)  FF setup, hold (ps)
-======  ===================  ===================
-func    +30.4, +12.6         +186.0, +6.6
-shift   +2,564.5, +12.6      +2,754.8, +6.6
-flow    +30.4, +12.6         +186.0, +6.6
-======  ===================  ===================
+======  ===================  ===================  ===================
+Mode    SS setup, hold (ps)  FF setup, hold (ps)  Run
+======  ===================  ===================  ===================
+func    +25.4, +21.7         +178.8, +2.4         release_1_7
+shift   +2,600.7, +21.7      +2,778.6, +2.4       release_1_7
+flow    +25.4, +21.7         +178.8, +2.4         release_1_7
+func    +30.4, +12.6         +186.0, +6.6         release_1_2
+shift   +2,564.5, +12.6      +2,754.8, +6.6       release_1_2
+flow    +30.4, +12.6         +186.0, +6.6         release_1_2
+======  ===================  ===================  ===================
 
-The worst setup and the worst hold both lie inside the tiles, as in the tile's own sign-off.
-The worst setup is in the Stokes unit (``u_tile_0``, ``u_tile_2`` and ``u_tile_6`` alike).
-The worst hold, +6.6 ps at FF, is a scan path between two registers of the gradient unit. In
-flow mode the paths from ``scan_en`` have +1,622.8 ps of setup at SS and +39.9 ps of hold at
+In release_1_7 the paths from ``scan_en`` in flow mode have +1,856.9 ps of setup at SS and
++20.2 ps of hold at FF.
+
+In release_1_2 the worst setup and the worst hold both lay inside the tiles, as in the tile's
+own sign-off. The worst setup was in the Stokes unit (``u_tile_0``, ``u_tile_2`` and
+``u_tile_6`` alike), and the worst hold, +6.6 ps at FF, a scan path between two registers of
+the gradient unit. In flow mode the paths from ``scan_en`` had +1,622.8 ps of setup at SS and +39.9 ps of hold at
 FF. Flat timing counts the port budgets from the mean clock arrival over every register, the
 tiles' included, which is 185.8 ps at FF against the top's own 209.5 ps. Its 0 ps minimum
 input delay therefore comes about 24 ps earlier than in the top's sign-off, where every hold
@@ -657,28 +667,27 @@ ptr_top     55        INVx1, NAND2x1, NOR2x1, AO22x1, XOR2x2, DFFHQNx1 and TIELO
 A netlist reader sees the spares as ordinary cells. Equivalence, ATPG and power tools should
 treat them as unused logic with constant inputs. The spare flops are plain flops whose data
 input is tied low, so a scan tool finds them off the chains and constant. In the tile's
-hand-off, 29 of the tile's spares and the tie net of cluster 09 carry the lock change
-(section Metal-only ECO), and the rest are free.
+hand-off every spare is free.
 
-Metal-only ECO
+Patched design
 --------------
 
-Release 1.3 adds lock hysteresis to every tile (Chimango-PTR interface, section Freeze and
-lock). A tile's lock state is set when its error magnitude is at most the lock threshold T
-and is then held while the error magnitude is at most T + 16, capped at 255. Carrier recovery
-therefore sees ``cr_lock`` drop only when the error has risen 16 above the threshold, and not
-on single samples while a channel settles. With T of 239 or more the lock, once set, stays set
-until reset.
+The patched design differs from the frozen RTL in the tile alone (Chimango-PTR specification,
+sections Error and lock, Number formats and rounding, and Patched design):
 
-The change was made in metal on the tile's leakage-recovery ECO database. Synthesis of the
-patched RTL gave a changed cone of 16 gates, which was bound to 29 spares in six clusters,
-within 23.4 um of the pins that they join. The edit rerouted 56 nets on M2 to M6 and added,
-moved or removed no cell. The old comparator stays in place with an open output, and its
-inputs are moved to the spare tie net of cluster 09. Sign-off's frozen check holds the tile's
-base layers, clock tree, pins, pin order, outline and ports to the leakage-recovery ECO
-database, so the base masks of the two are the same. The top's own layout does not change,
-and its GDS merges the changed tile. The run record lock_hysteresis_eco gives the cone, the
-binding, the rerouted nets and the timing before and after.
+* A tile's lock state is set when its error magnitude is at most the lock threshold T and is
+  then held while the error magnitude is at most T + 16, capped at 255. Carrier recovery
+  therefore sees ``cr_lock`` drop only when the error has risen 16 above the threshold, and
+  not on single samples while a channel settles. With T of 239 or more the lock, once set,
+  stays set until reset.
+* The θ and φ codes, the error sample, the error filter's decay and the error magnitude are
+  rounded to nearest with ties away from zero where the frozen RTL truncated. The history word
+  shows the rounded codes and magnitude, which read up to one unit above the truncated ones.
+
+The patched tile has the frozen tile's outline, pins and supply pins, so the top's closed
+layout holds it unchanged, and only the top's leakage-recovery ECO is run again. The
+metal-only ECO that made the lock hysteresis on the spares in releases 1.3 to 1.6
+(``flow/meco``) is no longer built; it runs at commit ddd1be5.
 
 Memory models
 -------------
@@ -882,8 +891,8 @@ floorplan takes either grade without change: ``flow/scripts/compare_pins.py`` fi
 difference between the two grades' abstracts of either level (``make grade-pins``). Its
 hand-off views are written to ``build/grade_1125/handoff/ptr_tile/`` and
 ``build/grade_1125/handoff/ptr_top/`` with the same file names and manifests, and are judged by
-the sign-off configurations ``ptr_tile_1125``, ``ptr_top_1125`` and their ``_eco`` and
-``_meco`` forms. The GDS, netlists, timing views and parasitics differ from the released
+the sign-off configurations ``ptr_tile_1125``, ``ptr_top_1125``, their ``_eco`` forms, and
+``ptr_tile_1125_patched``, ``ptr_tile_1125_patched_eco`` and ``ptr_top_1125_patched_eco``. The GDS, netlists, timing views and parasitics differ from the released
 grade's, and the two grades' views must not be mixed: a 1.125 GHz top holds 1.125 GHz tiles.
 Figures marked ``release_1_6`` come from the release build of the grade, and the released
 grade's columns from ``release_1_5``.

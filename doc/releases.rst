@@ -7,12 +7,80 @@ signoff`` rebuilds every level from the sources to GDS, runs the ECOs, the hand-
 project's own checks and the whole sign-off of every configuration, and ``make release`` then
 runs sign-off's release bars on the same configurations. Each of releases 1.0 to 1.5 stays
 reproducible from its commit in this way. Releases 1.0 to 1.5 are of the 1.0625 GHz grade
-(941 ps), and release 1.6 adds the 1.125 GHz grade (889 ps).
+(941 ps), release 1.6 adds the 1.125 GHz grade (889 ps), and release 1.7 hands off the
+patched design in both grades.
 
 Setup is at SS and hold at FF unless a corner is named, functional mode, with 5% derates and
 the specification's uncertainty (30 ps setup, 8 ps hold). The top's power, leakage and IR drop
 rest on the memories' typical-only views and are estimates. Cell counts leave the spares out,
 and leakage and the Vt mix count them in.
+
+Release 1.7
+-----------
+
+:Commit: 1593350 (the frozen design's 1.0625 GHz sign-off at ddd1be5, its 1.125 GHz sign-off and the patched layouts at d3a5f60, in one clone)
+:Record: ``runs/records/release_1_7.rst``
+
+Release 1.7 hands off the patched design in both grades: the frozen RTL with the lock
+hysteresis and rounding to nearest in the tile's angle codes, error sample, error filter decay
+and error magnitude, applied as patches to a copy in the build. The tile is built from the
+copy by the whole tile flow and its leakage-recovery ECO, in the frozen tile's outline and pin
+places, and the top's leakage-recovery ECO is run again on its closed layout with that tile.
+Each grade has three new sign-off configurations (``ptr_tile_patched``,
+``ptr_tile_patched_eco``, ``ptr_top_patched_eco``) beside the frozen design's four, and the
+metal-only ECO of releases 1.3 to 1.6 is no longer built.
+
+All fourteen configurations pass their whole sign-off. Sign-off's release bars were not run.
+The frozen design's figures equal releases 1.5 and 1.6.
+
+.. list-table:: The patched design in release 1.7
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0625 GHz
+     - 1.125 GHz
+     - Target
+   * - setup SS / hold FF, closed patched tile
+     - +26.7 / +9.2 ps
+     - +17.9 / +9.4 ps
+     - not negative
+   * - setup SS / hold FF, ECO patched tile
+     - +30.2 / +6.4 ps
+     - +25.5 / +6.2 ps
+     - not negative
+   * - setup SS / hold FF, ECO patched top
+     - +22.0 / +2.4 ps
+     - +7.7 / +3.0 ps
+     - not negative
+   * - flat timing, setup SS / hold FF
+     - +25.4 / +2.4 ps
+     - +17.1 / +2.9 ps
+     - not negative
+   * - SLVT / RVT, ECO, tile / top
+     - 13.5 / 68.5%, 0.0 / 97.4%
+     - 17.1 / 65.4%, 0.1 / 97.2%
+     - SLVT at most 35%, RVT at least 30%
+   * - TT leakage, closed to ECO, tile
+     - 0.0497 to 0.0362 mW
+     - 0.0643 to 0.0458 mW
+     - at most 0.0379 / 0.0481 mW
+   * - TT power, ECO, tile / top
+     - 10.025 / 183.496 mW
+     - 10.878 / 196.225 mW
+     - reported
+   * - IR drop, ECO, tile / top
+     - 0.36% / 1.56%
+     - 0.35% / 1.66%
+     - 1% / 2%
+   * - placed cells, ECO, tile / top, spares apart
+     - 20,319 / 18,131
+     - 20,949 / 18,529
+     - reported
+   * - die area, tile / top
+     - 4,496 / 76,913 um2
+     - 4,496 / 76,913 um2
+     - unchanged
 
 Release 1.6
 -----------

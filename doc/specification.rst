@@ -738,9 +738,10 @@ figure and cause. No margin, guard, derate or uncertainty is lowered to close a 
    * - Nets of a metal-only change
      - The changed nets are routed with double spacing, since x1 spares drive them over
        long distances.
-     - Closed. The tile's lock hysteresis path through ten spares read -16.0 ps of setup at SS
-       under the bound with the nets at the usual spacing (release 1.4), and +10.0 ps with
-       double spacing (release 1.5).
+     - Kept for a later metal-only change. The lock hysteresis path that the metal-only
+       stage of commit ddd1be5 built through ten spares read -16.0 ps of setup at SS under
+       the bound at the usual spacing (release 1.4) and +10.0 ps with double spacing (release
+       1.5). The patched tile builds that logic with its flow.
 
 Spare cells
 -----------
@@ -850,7 +851,8 @@ The block has two speed grades from one RTL: the released grade at 1.0625 GHz (9
 grades have the same outlines, pin positions, spare cells and threshold-voltage limits, so the
 chip's floorplan takes either. Each grade has its own constraints file of period and port
 delays, read ahead of the level's constraints, its own build folder and its own sign-off
-configurations (``ptr_tile_1125``, ``ptr_top_1125`` and their ``_eco`` and ``_meco`` forms).
+configurations (``ptr_tile_1125``, ``ptr_top_1125``, their ``_eco`` forms, and
+``ptr_tile_1125_patched``, ``ptr_tile_1125_patched_eco`` and ``ptr_top_1125_patched_eco``).
 The top of a grade holds that grade's tiles.
 
 Budgets at 889 ps
@@ -978,14 +980,15 @@ leakage, which is small against it (0.05 mW of 10 mW in the tile). The released 
 0.35% in the tile and 1.56% at the top, with macros at 3 and 5 mW. At 3.2 and 5.3 mW and the
 higher clock the estimate is about 0.37% and 1.66%, within the 1% and 2% shares.
 
-Lock hysteresis at 889 ps
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Patched tile at 889 ps
+~~~~~~~~~~~~~~~~~~~~~~
 
-The metal-only change's path through ten x1 spares read +135.1 ps of setup at SS at 941 ps in
-its own timing check and +10.0 ps under the crosstalk bound, so at 889 ps it keeps about
-+83 ps in sign-off's reading. Its bound reading is expected to fall to about -42 ps, and is
-then listed with the other bound readings. Its cut points need 100 ps of slack at 941 ps; at
-889 ps the same 100 ps is asked of the grade's database, so the cone may grow by a few gates.
+The patched tile is built by the grade's own tile flow in the released outline and pins, so
+its rounding adders and hysteresis comparison are placed and repaired like the rest of the
+tile. The θ and φ rounding adds a 12-bit increment ahead of stage 1's quadrant fold, and the
+error rounding an increment ahead of stage 9's filter adder. In release 1.7 the closed patched
+tile reads +17.9 ps of setup at SS and +9.4 ps of hold at FF, and its ECO +25.5 and +6.2 ps,
+against the frozen tile's +18.5 / +8.2 ps and +22.6 / +6.9 ps.
 
 Settings
 ~~~~~~~~

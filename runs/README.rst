@@ -95,6 +95,15 @@ release_1_6            92e8111  tile    metal hand-off  +22.6      0      +6.9  
 release_1_6            92e8111  top     metal hand-off  +9.7       0      +6.0        0         0      1.125 GHz, PASS
 release_1_6            82238fd  flat    hand-off        +16.8      n/a    +5.8        n/a       n/a    18 rows pending
 release_1_6            82238fd  both    1.0625 GHz      n/a        n/a    n/a         n/a       n/a    equal to 1.5
+release_1_7            1593350  tile    patched closed  +26.7      0      +9.2        0         0      SIGNOFF PASS
+release_1_7            1593350  tile    patched ECO     +30.2      0      +6.4        0         0      SIGNOFF PASS
+release_1_7            1593350  top     patched ECO     +22.0      0      +2.4        0         0      SIGNOFF PASS
+release_1_7            1593350  flat    patched flat    +25.4      0      +2.4        n/a       n/a    passed
+release_1_7            1593350  tile    1125 closed     +17.9      0      +9.4        0         0      SIGNOFF PASS
+release_1_7            1593350  tile    1125 ECO        +25.5      0      +6.2        0         0      SIGNOFF PASS
+release_1_7            1593350  top     1125 ECO        +7.7       0      +3.0        0         0      SIGNOFF PASS
+release_1_7            1593350  flat    1125 flat       +17.1      0      +2.9        n/a       n/a    passed
+release_1_7            ddd1be5  both    frozen, 8 runs  n/a        n/a    n/a         n/a       n/a    8 of 8 PASS
 =====================  =======  ======  ==============  =========  =====  ==========  ========  =====  ==================
 
 The row with 385 spares ran on bcca89f with the released spare centres added, which the

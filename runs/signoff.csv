@@ -55,6 +55,34 @@ ptr_tile_1125_meco,setup_slack_ns,0.022585
 ptr_tile_1125_meco,synth_cells,19267
 ptr_tile_1125_meco,timed_endpoints,7618
 ptr_tile_1125_meco,wire_length_um,84243.1
+ptr_tile_1125_patched,bench_angle_loop_cycles,12
+ptr_tile_1125_patched,bench_symbols_per_cycle,16
+ptr_tile_1125_patched,cell_area_um2,2837.68
+ptr_tile_1125_patched,core_area_um2,4213.04
+ptr_tile_1125_patched,die_area_um2,4495.97
+ptr_tile_1125_patched,excepted_endpoints,0
+ptr_tile_1125_patched,exceptions,2
+ptr_tile_1125_patched,hold_slack_ns,0.009388
+ptr_tile_1125_patched,period_ns,0.889
+ptr_tile_1125_patched,power_mw,10.8018
+ptr_tile_1125_patched,setup_slack_ns,0.017861
+ptr_tile_1125_patched,synth_cells,19264
+ptr_tile_1125_patched,timed_endpoints,7618
+ptr_tile_1125_patched,wire_length_um,80834.1
+ptr_tile_1125_patched_eco,bench_angle_loop_cycles,12
+ptr_tile_1125_patched_eco,bench_symbols_per_cycle,16
+ptr_tile_1125_patched_eco,cell_area_um2,2871.33
+ptr_tile_1125_patched_eco,core_area_um2,4213.04
+ptr_tile_1125_patched_eco,die_area_um2,4495.97
+ptr_tile_1125_patched_eco,excepted_endpoints,0
+ptr_tile_1125_patched_eco,exceptions,2
+ptr_tile_1125_patched_eco,hold_slack_ns,0.006225
+ptr_tile_1125_patched_eco,period_ns,0.889
+ptr_tile_1125_patched_eco,power_mw,10.8775
+ptr_tile_1125_patched_eco,setup_slack_ns,0.025509
+ptr_tile_1125_patched_eco,synth_cells,19264
+ptr_tile_1125_patched_eco,timed_endpoints,7618
+ptr_tile_1125_patched_eco,wire_length_um,81487
 ptr_tile_eco,bench_angle_loop_cycles,12
 ptr_tile_eco,bench_symbols_per_cycle,16
 ptr_tile_eco,cell_area_um2,2759.79
@@ -83,6 +111,34 @@ ptr_tile_meco,setup_slack_ns,0.027129
 ptr_tile_meco,synth_cells,18071
 ptr_tile_meco,timed_endpoints,7618
 ptr_tile_meco,wire_length_um,81746.6
+ptr_tile_patched,bench_angle_loop_cycles,12
+ptr_tile_patched,bench_symbols_per_cycle,16
+ptr_tile_patched,cell_area_um2,2771.22
+ptr_tile_patched,core_area_um2,4213.04
+ptr_tile_patched,die_area_um2,4495.97
+ptr_tile_patched,excepted_endpoints,0
+ptr_tile_patched,exceptions,2
+ptr_tile_patched,hold_slack_ns,0.009223
+ptr_tile_patched,period_ns,0.941
+ptr_tile_patched,power_mw,9.89946
+ptr_tile_patched,setup_slack_ns,0.026722
+ptr_tile_patched,synth_cells,18789
+ptr_tile_patched,timed_endpoints,7618
+ptr_tile_patched,wire_length_um,80941
+ptr_tile_patched_eco,bench_angle_loop_cycles,12
+ptr_tile_patched_eco,bench_symbols_per_cycle,16
+ptr_tile_patched_eco,cell_area_um2,2806.82
+ptr_tile_patched_eco,core_area_um2,4213.04
+ptr_tile_patched_eco,die_area_um2,4495.97
+ptr_tile_patched_eco,excepted_endpoints,0
+ptr_tile_patched_eco,exceptions,2
+ptr_tile_patched_eco,hold_slack_ns,0.006383
+ptr_tile_patched_eco,period_ns,0.941
+ptr_tile_patched_eco,power_mw,10.0252
+ptr_tile_patched_eco,setup_slack_ns,0.030208
+ptr_tile_patched_eco,synth_cells,18789
+ptr_tile_patched_eco,timed_endpoints,7618
+ptr_tile_patched_eco,wire_length_um,81828.2
 ptr_top,bench_angle_loop_cycles,12
 ptr_top,bench_symbols_per_cycle,16
 ptr_top,cell_area_um2,2559.42
@@ -139,6 +195,20 @@ ptr_top_1125_meco,setup_slack_ns,0.009679
 ptr_top_1125_meco,synth_cells,10271
 ptr_top_1125_meco,timed_endpoints,21102
 ptr_top_1125_meco,wire_length_um,442555
+ptr_top_1125_patched_eco,bench_angle_loop_cycles,12
+ptr_top_1125_patched_eco,bench_symbols_per_cycle,16
+ptr_top_1125_patched_eco,cell_area_um2,2634.88
+ptr_top_1125_patched_eco,core_area_um2,75651.6
+ptr_top_1125_patched_eco,die_area_um2,76913.3
+ptr_top_1125_patched_eco,excepted_endpoints,0
+ptr_top_1125_patched_eco,exceptions,2
+ptr_top_1125_patched_eco,hold_slack_ns,0.002985
+ptr_top_1125_patched_eco,period_ns,0.889
+ptr_top_1125_patched_eco,power_mw,196.225
+ptr_top_1125_patched_eco,setup_slack_ns,0.007681
+ptr_top_1125_patched_eco,synth_cells,10271
+ptr_top_1125_patched_eco,timed_endpoints,21102
+ptr_top_1125_patched_eco,wire_length_um,442547
 ptr_top_eco,bench_angle_loop_cycles,12
 ptr_top_eco,bench_symbols_per_cycle,16
 ptr_top_eco,cell_area_um2,2587.89
@@ -167,3 +237,17 @@ ptr_top_meco,setup_slack_ns,0.022714
 ptr_top_meco,synth_cells,10232
 ptr_top_meco,timed_endpoints,21102
 ptr_top_meco,wire_length_um,450278
+ptr_top_patched_eco,bench_angle_loop_cycles,12
+ptr_top_patched_eco,bench_symbols_per_cycle,16
+ptr_top_patched_eco,cell_area_um2,2590.14
+ptr_top_patched_eco,core_area_um2,75651.6
+ptr_top_patched_eco,die_area_um2,76913.3
+ptr_top_patched_eco,excepted_endpoints,0
+ptr_top_patched_eco,exceptions,2
+ptr_top_patched_eco,hold_slack_ns,0.002439
+ptr_top_patched_eco,period_ns,0.941
+ptr_top_patched_eco,power_mw,183.496
+ptr_top_patched_eco,setup_slack_ns,0.021994
+ptr_top_patched_eco,synth_cells,10232
+ptr_top_patched_eco,timed_endpoints,21102
+ptr_top_patched_eco,wire_length_um,450288
